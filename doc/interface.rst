@@ -9,7 +9,7 @@ Chilaw-MTU interface specification
 the traffic manager (``tm_*``) are encapsulated, fragmented where needed, and sent to the MAC (``mtx_*``).
 Upstream frames from the MAC (``mrx_*``) are decapsulated, their TCP MSS option is clamped, and they are
 passed to the classifier (``cls_*``). Configuration packets arrive on ``tm_*`` and are answered on ``cls_*``.
-All ports are synchronous to the rising edge of ``clk`` (833 ps). This document gives everything that is
+Every port but ``rst_n`` is synchronous to the rising edge of ``clk`` (833 ps). This document gives everything that is
 visible at the ports, and is the reference for the testbench and the reference model.
 
 2 Ports
@@ -54,7 +54,7 @@ Port                          Dir   Width   Meaning
 ``test_scan_en``              in    1       Scan shift enable
 ``test_scan_in``              in    16      Scan chain inputs
 ``test_scan_out``             out   16      Scan chain outputs
-``test_bist_start``           in    1       Memory BIST start, level sampled by ``clk``
+``test_bist_start``           in    1       Memory BIST start on a rising edge
 ``test_bist_done``            out   1       Memory BIST finished
 ``test_bist_fail``            out   1       Memory BIST found a fault
 ============================  ====  ======  =====================================================
@@ -205,8 +205,8 @@ Frames leave in the order in which their packets arrived. Each direction sustain
 ``mtx_ready`` is high, so a stream of 65-byte packets, two words each, leaves as 73-byte frames at one
 packet every two cycles (600 packets per microsecond). ``tm_ready`` is low while the elastic buffer lacks
 room for the largest expansion of the words already accepted, so the buffer never overflows whatever
-``mtx_ready`` does. While ``mtx_ready`` is high, ``tm_ready`` does not limit a stream of unfragmented
-packets.
+``mtx_ready`` does. While ``mtx_ready`` is high, ``tm_ready`` limits the input only by the words that
+encapsulation and fragmentation add, so a stream of 65-byte packets is not limited.
 
 6 Upstream
 ==========
@@ -261,18 +261,16 @@ The options are walked from position 0 with the rules below, where ``W`` = 40 is
 * Every other kind takes the length in its second byte. The option is malformed if its second byte lies
   at or beyond ``min(optlen, avail)``, if its length is below 2, or if it ends beyond ``min(optlen, avail)``.
 * An option of kind 2 and length 4 is an MSS option. The first one found is the one that is clamped.
-* An option that starts at position ``W`` or later is not examined. The walk ends there.
+* An option that starts at position ``W`` or later is not examined, and the walk ends there. An option
+  that starts before ``W`` is examined whole, even where its length byte or its end lies beyond ``W``.
 
 The outcome of the walk is decided in this order:
 
 1. A malformed option among those examined: tag 1, frame unchanged.
 2. An MSS option found: clamped as below, tag 0.
-3. The walk ended at the window with option bytes left (position ``W`` reached below ``min(optlen, avail)``,
-   or an option that starts inside the window and ends beyond it): tag 1, frame unchanged.
+3. The walk stopped at a position of ``W`` or more that is below ``min(optlen, avail)``, so that options
+   may lie past the window: tag 1, frame unchanged.
 4. Otherwise: tag 0, frame unchanged.
-
-An option that starts inside the window and ends beyond it is examined for malformation only as far as the
-length byte, when that byte lies inside the window.
 
 The MSS option is clamped when ``clamp_en`` is 1 and its value is above ``mss``: its value is replaced by
 ``mss`` and the TCP checksum is updated as ``HC' = ~(~HC + ~m + m')`` in 16-bit one's complement
@@ -358,7 +356,8 @@ Bytes    Field           Meaning
 =======  ==============  ======================================================
 
 A response is inserted in a cycle in which no upstream frame is open at the output, so it never splits an
-upstream frame. Responses wait in a one-word buffer, and the downstream input is held while that buffer is
+upstream frame. It therefore waits for a gap between upstream frames, which a MAC at 400GbE leaves at least
+once every few frames on this bus. Responses wait in a one-word buffer, and the downstream input is held while that buffer is
 full.
 
 Commands run one after another. A write has reached its table before the next command runs, and before any
@@ -370,7 +369,7 @@ or in two, never lose an update.
 ---------------
 
 Memory BIST runs March C- on all 16 memories and ends within 6,000 cycles. It is started by a BIST start
-command or by ``test_bist_start`` sampled high while no run is in progress.
+command, or by a rising edge of ``test_bist_start`` (sampled low, then high) while no run is in progress.
 
 ============  ====================================================================================
 Start         Sequence
@@ -385,7 +384,9 @@ Pin           ``tm_ready`` goes low. The downstream words inside the engine are 
               ``sop``.
 ============  ====================================================================================
 
-While BIST runs, ``tm_ready`` is low and upstream frames pass with tag 5. ``test_bist_done`` is 0 from
+While BIST runs, ``tm_ready`` is low, and upstream frames whose first word arrives between the start and
+the rise of ``test_bist_done`` pass with tag 5. A frame that starts within 8 cycles of either end may
+carry tag 5 or be handled as usual. ``test_bist_done`` is 0 from
 reset or from a start until the run ends, then 1 until the next start. ``test_bist_fail`` is valid while
 ``test_bist_done`` is 1, and is the OR of the 16 fail bits. Fail bit ``i`` belongs to memory ``i``:
 session table memories 0 to 7 (index bits 11:9), clamp table memories 8 to 11 (session ID bits 11:10), and

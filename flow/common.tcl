@@ -1,0 +1,138 @@
+# ==============================================================================
+# common.tcl  Libraries, corner and guards shared by every stage
+# ==============================================================================
+
+set_thread_count $::env(THREADS)
+
+set design     $::env(DESIGN)
+set build_dir  $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ------------------------------------------------------------------------------
+# Libraries at the slow corner
+# ------------------------------------------------------------------------------
+proc read_libraries {} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach file $::env(SLOW_LIBS) {
+    read_liberty $file
+  }
+  foreach file $::env(MACRO_LIBS) {
+    read_liberty $file
+  }
+}
+
+proc read_physical {} {
+  read_lef $::env(TECH_LEF)
+  foreach file $::env(CELL_LEFS) {
+    read_lef $file
+  }
+  foreach file $::env(MACRO_LEFS) {
+    read_lef $file
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Guards
+# ------------------------------------------------------------------------------
+
+# A query that matches nothing stops the flow. OpenSTA only warns about it, so
+# its warning procedure is replaced for "not found" messages.
+proc ::sta::sta_warn {id message} {
+  if {[string match "*not found*" $message]} {
+    error "STA-$id $message"
+  }
+  utl::warn STA $id $message
+}
+
+proc fail {message} {
+  puts "FLOW FAIL: $message"
+  exit 1
+}
+
+proc read_constraints {} {
+  foreach file $::env(FUNC_SDC) {
+    if {[catch {read_sdc $file} message]} {
+      fail "$file: $message"
+    }
+  }
+}
+
+proc load_stage {stage} {
+  read_libraries
+  read_db $::build_dir/$stage.odb
+  read_constraints
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Endpoints without a check, outputs without a budget, clocks or loops that time
+# nothing. rst_n is left out of the input check because it is bounded by a
+# maximum delay instead of an input delay.
+proc check_constrained {} {
+  set clean [check_setup -verbose -unconstrained_endpoints -no_output_delay -multiple_clock \
+    -no_clock -loops -generated_clocks]
+  if {!$clean} {
+    fail "check_setup found unconstrained or unclocked logic"
+  }
+}
+
+proc write_stage {stage} {
+  write_db $::build_dir/$stage.odb
+}
+
+# ------------------------------------------------------------------------------
+# Macro legality
+# ------------------------------------------------------------------------------
+
+# Every macro is fixed inside the core in R0 or MY, on the row and M4 track
+# grid, and keeps its halo clear of every other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set halo  [expr {int(round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron]))}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  if {[llength $macros] != 16} {
+    fail "expected 16 macros, found [llength $macros]"
+  }
+  set errors 0
+  foreach inst $macros {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      puts "MACRO $name is not fixed ([$inst getPlacementStatus])"
+      incr errors
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+      puts "MACRO $name has orientation [$inst getOrient]"
+      incr errors
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "MACRO $name lies outside the core"
+      incr errors
+    }
+    if {([$box xMin] - [$core xMin]) % 54 != 0 || ([$box yMin] - [$core yMin]) % 270 != 0 ||
+        [$box yMin] % 48 != 0} {
+      puts "MACRO $name is off the site, row or M4 track grid"
+      incr errors
+    }
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set near [$other getBBox]
+      if {[$box xMin] < [$near xMax] + 2 * $halo && [$near xMin] < [$box xMax] + 2 * $halo &&
+          [$box yMin] < [$near yMax] + 2 * $halo && [$near yMin] < [$box yMax] + 2 * $halo} {
+        puts "MACRO $name is inside the halo of [$other getName]"
+        incr errors
+      }
+    }
+  }
+  if {$errors} {
+    fail "$errors illegal macro placements"
+  }
+  puts "Macros: [llength $macros] fixed, legal"
+}

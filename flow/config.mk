@@ -1,0 +1,75 @@
+# ==============================================================================
+# config.mk  Flow settings of the MTU engine block
+# ==============================================================================
+
+export DESIGN       := chilaw_mtu
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export BUILD_DIR    := build/$(DESIGN)
+export LIB_CACHE    := $(BUILD_DIR)/lib
+export THREADS      := 8
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# LVT first: it gives the flip-flops and the clock buffers
+export VT_TAGS := L R SL
+
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+LEF  := $(PLATFORM_DIR)/lef
+
+export TECH_LEF  := $(LEF)/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(VT_TAGS),$(LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACROS    := fakeram_256x64 fakeram7_64x256
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF)/$(macro).lef)
+export MACRO_LIBS := $(foreach macro,$(MACROS),$(NLDM)/$(macro).lib)
+
+# Slow corner: SS, 0.63 V, 100 C. Run-time copies are unpacked under build/.
+SLOW_GROUPS := AO_%_SS_nldm_211120 INVBUF_%_SS_nldm_220122 OA_%_SS_nldm_211120 \
+               SIMPLE_%_SS_nldm_211120 SEQ_%_SS_nldm_220123
+SLOW_NAMES  := $(foreach vt,$(VT_TAGS),$(foreach group,$(SLOW_GROUPS),asap7sc7p5t_$(subst %,$(vt)VT,$(group)).lib))
+export SLOW_LIBS := $(addprefix $(LIB_CACHE)/,$(SLOW_NAMES))
+export SLOW_DFF_LIB := $(LIB_CACHE)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN
+export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export ABC_SCRIPT     := $(FLOW_HOME)/scripts/abc_speed.script
+export LCU_MAP        := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+export CLOCK_PERIOD   := 833
+export TIE_HIGH       := TIEHIx1_ASAP7_75t_L H
+export TIE_LOW        := TIELOx1_ASAP7_75t_L L
+export MIN_BUFFER     := BUFx2_ASAP7_75t_L A Y
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export CORE_UTILIZATION := 0.52
+export CORE_ASPECT      := 1.3
+export CORE_MARGIN      := 2.16
+export MACRO_HALO       := 2.0
+export SESSION_CHANNEL  := 14.0
+export BUFFER_CHANNEL   := 32.0
+export BUFFER_SOUTH_GAP := 17.0
+export SITE             := asap7sc7p5t
+export TAP_CELL_NAME    := TAPCELL_ASAP7_75t_L
+export MACRO_ROWS_HALO_X := $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y := $(MACRO_HALO)
+
+# ------------------------------------------------------------------------------
+# Placement and optimization
+# ------------------------------------------------------------------------------
+
+# Scan flops stay free to resize here
+export PLACE_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+export PLACE_DENSITY    := 0.62
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+export SETUP_SLACK_MARGIN := 0
+export SCAN_CHAINS      := 16
+export SCAN_NOT_LAST    := u_reset.r1*
+export FUNC_SDC         := constraints/chilaw_mtu_func.sdc constraints/chilaw_mtu.sdc
