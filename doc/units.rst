@@ -153,7 +153,7 @@ Signal                       From  Bits  Meaning
 ``buffer_empty``             buf   1     No word in the buffer or its output, and no ``mtx_*`` frame open
 ``bist_active``              cfg   1     BIST owns the memories. ``u_buffer`` makes no memory access.
                                          ``u_upstream`` tags decapsulated frames 5 and does not clamp
-``bist_select``              mbist 1     Memory wrappers take the BIST inputs
+``bist_select``              mbist 16    Memory wrapper N takes the BIST inputs (one register each)
 ``bist_start``               cfg   1     One-cycle pulse: run March C-
 ``bist_done``                mbist 1     One-cycle pulse: the run ended
 ``bist_fail``                mbist 16    Fail bits of the last run, valid from ``bist_done``

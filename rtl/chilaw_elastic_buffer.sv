@@ -120,15 +120,15 @@ module chilaw_elastic_buffer
   // ---------------------------------------------------------------------------
   // Memory pin registers
   // ---------------------------------------------------------------------------
-  logic [BANKS-1:0]        bank_read;
-  logic [BANKS-1:0]        bank_write;
-  logic [ADDRESS_BITS-1:0] bank_write_address [BANKS];
-  logic [BANKS-1:0]        bank_enable;
-  logic [BANKS-1:0]        bank_write_enable;
-  logic [ADDRESS_BITS-1:0] bank_address [BANKS];
-  logic [BUS_BITS-1:0]     bank_write_data [BANKS];
-  logic [SLICES-1:0]       bank_load_slice [BANKS];
-  logic [BUS_BITS-1:0]     bank_read_data [BANKS];
+  logic [BANKS-1:0]             bank_read;
+  logic [BANKS-1:0]             bank_write;
+  logic [ADDRESS_BITS-1:0]      bank_write_address [BANKS];
+  logic [BANKS-1:0]             bank_enable;
+  logic [BANKS-1:0]             bank_write_enable;
+  logic [ADDRESS_BITS-1:0]      bank_address [BANKS];
+  logic [BUS_BITS-1:0]          bank_write_data [BANKS];
+  logic [BANKS*SLICES-1:0]      bank_load_slice;
+  logic [BUS_BITS-1:0]          bank_read_data [BANKS];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -170,9 +170,9 @@ module chilaw_elastic_buffer
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (rst || bist_flush) begin
-        bank_load_slice[bank] <= {SLICES{bank == 0}};
+        bank_load_slice[SLICES*bank +: SLICES] <= {SLICES{bank == 0}};
       end else begin
-        bank_load_slice[bank] <= {SLICES{write_pointer_next[0] == 1'(bank)}};
+        bank_load_slice[SLICES*bank +: SLICES] <= {SLICES{write_pointer_next[0] == 1'(bank)}};
       end
     end
   end
@@ -180,7 +180,7 @@ module chilaw_elastic_buffer
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        if (bank_load_slice[bank][slice]) begin
+        if (bank_load_slice[SLICES*bank + slice]) begin
           bank_write_data[bank][SLICE_BITS*slice +: SLICE_BITS] <= buffer_write_data[SLICE_BITS*slice +: SLICE_BITS];
         end
       end
@@ -190,10 +190,10 @@ module chilaw_elastic_buffer
   // memory N is bank N/2, even N bits 511:256, odd N bits 255:0
   always_comb begin
     for (int memory = 0; memory < MEMORIES; memory++) begin
-      buffer_ram_ce[memory]                             = bank_enable[memory / 2];
-      buffer_ram_we[memory]                             = bank_write_enable[memory / 2];
+      buffer_ram_ce[memory]                                = bank_enable[memory / 2];
+      buffer_ram_we[memory]                                = bank_write_enable[memory / 2];
       buffer_ram_addr[ADDRESS_BITS*memory +: ADDRESS_BITS] = bank_address[memory / 2];
-      buffer_ram_wd[MEMORY_BITS*memory +: MEMORY_BITS]  =
+      buffer_ram_wd[MEMORY_BITS*memory +: MEMORY_BITS]     =
         bank_write_data[memory / 2][MEMORY_BITS*(1 - memory % 2) +: MEMORY_BITS];
       bank_read_data[memory / 2][MEMORY_BITS*(1 - memory % 2) +: MEMORY_BITS] =
         buffer_ram_rd[MEMORY_BITS*memory +: MEMORY_BITS];
@@ -218,11 +218,10 @@ module chilaw_elastic_buffer
   // ---------------------------------------------------------------------------
   // Issue stage: the address is at the macro pins. The array index has one
   // copy for each sideband column, to keep its fan-out at 64 selects.
-  logic                  read_issue_valid;
-  logic                  read_issue_bank;
-  logic [INDEX_BITS-1:0] read_issue_index [SIDEBAND_BITS];
-
-  logic [SIDEBAND_BITS-1:0] read_issue_sideband;
+  logic                                     read_issue_valid;
+  logic                                     read_issue_bank;
+  logic [SIDEBAND_BITS-1:0][INDEX_BITS-1:0] read_issue_index;
+  logic [SIDEBAND_BITS-1:0]                 read_issue_sideband;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -314,8 +313,8 @@ module chilaw_elastic_buffer
   logic [SIDEBAND_BITS-1:0] skid_sideband [SKID_DEPTH];
 
   assign head_closing = closing_pending;
-  assign head_skid    = !closing_pending && skid_count != 3'd0 && !bist_flush;
-  assign head_read    = !closing_pending && skid_count == 3'd0 && read_data_valid && !bist_flush;
+  assign head_skid    = !closing_pending && skid_count != 3'd0;
+  assign head_read    = !closing_pending && skid_count == 3'd0 && read_data_valid;
   assign head_valid   = head_closing || head_skid || head_read;
 
   always_comb begin
@@ -332,64 +331,68 @@ module chilaw_elastic_buffer
   // Output queue next state
   // ---------------------------------------------------------------------------
   // mtx_ready arrives late, so every next state is formed for the output
-  // register loading and for it holding, and the pin selects one.
+  // register loading and for it holding, and the pin selects one. A flush
+  // clears the queue behind the output register, which keeps a held word.
   logic       output_free;
-  logic       read_to_skid_load;
-  logic       read_to_skid_hold;
+  logic       read_to_skid;
   logic [2:0] skid_count_load;
   logic [2:0] skid_count_hold;
   logic [1:0] skid_write_load;
   logic [1:0] skid_write_hold;
   logic [1:0] skid_read_load;
+  logic       frame_open_load;
   logic       closing_load;
   logic       closing_hold;
-  logic       frame_open_load;
-  logic       frame_open_hold;
   logic [2:0] skid_count_next;
   logic [1:0] skid_write_next;
   logic [1:0] skid_read_next;
+  logic       frame_open_next;
   logic       closing_next;
   logic       valid_next;
   logic       read_data_valid_next;
 
-  assign output_free = !mtx_valid || mtx_ready;
+  assign output_free  = !mtx_valid || mtx_ready;
+  assign read_to_skid = read_data_valid && !head_read;
 
-  assign read_to_skid_load = read_data_valid && !head_read && !bist_flush;
-  assign read_to_skid_hold = read_data_valid && !bist_flush;
+  assign skid_count_load = skid_count + 3'(read_to_skid) - 3'(head_skid);
+  assign skid_count_hold = skid_count + 3'(read_data_valid);
+  assign skid_write_load = skid_write + 2'(read_to_skid);
+  assign skid_write_hold = skid_write + 2'(read_data_valid);
+  assign skid_read_load  = skid_read + 2'(head_skid);
 
   always_comb begin
-    if (bist_flush) begin
-      skid_count_load = '0;
-      skid_count_hold = '0;
-      skid_write_load = '0;
-      skid_write_hold = '0;
-      skid_read_load  = '0;
-      frame_open_load = 1'b0;
-      frame_open_hold = 1'b0;
+    if (head_valid) begin
+      frame_open_load = !head_sideband[EOP_BIT] && (head_sideband[SOP_BIT] || frame_open);
     end else begin
-      skid_count_load = skid_count + 3'(read_to_skid_load) - 3'(head_skid);
-      skid_count_hold = skid_count + 3'(read_to_skid_hold);
-      skid_write_load = skid_write + 2'(read_to_skid_load);
-      skid_write_hold = skid_write + 2'(read_to_skid_hold);
-      skid_read_load  = skid_read + 2'(head_skid);
-      frame_open_hold = frame_open;
-      if (head_valid) begin
-        frame_open_load = !head_sideband[EOP_BIT] && (head_sideband[SOP_BIT] || frame_open);
-      end else begin
-        frame_open_load = frame_open;
-      end
+      frame_open_load = frame_open;
     end
   end
 
-  // a frame left open at a flush is closed once the held word has gone
+  always_comb begin
+    if (bist_flush) begin
+      skid_count_next = '0;
+      skid_write_next = '0;
+      skid_read_next  = '0;
+      frame_open_next = 1'b0;
+    end else if (output_free) begin
+      skid_count_next = skid_count_load;
+      skid_write_next = skid_write_load;
+      skid_read_next  = skid_read_load;
+      frame_open_next = frame_open_load;
+    end else begin
+      skid_count_next = skid_count_hold;
+      skid_write_next = skid_write_hold;
+      skid_read_next  = skid_read;
+      frame_open_next = frame_open;
+    end
+  end
+
+  // a frame left open by a flush is closed once the held word has gone
   assign closing_load = bist_flush && frame_open;
   assign closing_hold = closing_pending || (bist_flush && frame_open);
 
-  assign skid_count_next      = output_free ? skid_count_load : skid_count_hold;
-  assign skid_write_next      = output_free ? skid_write_load : skid_write_hold;
-  assign skid_read_next       = output_free ? skid_read_load : (bist_flush ? 2'd0 : skid_read);
   assign closing_next         = output_free ? closing_load : closing_hold;
-  assign valid_next           = output_free ? head_valid : 1'b1;
+  assign valid_next           = output_free ? (head_closing || (head_valid && !bist_flush)) : 1'b1;
   assign read_data_valid_next = read_macro_valid && !bist_flush;
 
   always_ff @(posedge clk) begin
@@ -404,7 +407,7 @@ module chilaw_elastic_buffer
       skid_write      <= skid_write_next;
       skid_read       <= skid_read_next;
       closing_pending <= closing_next;
-      frame_open      <= output_free ? frame_open_load : frame_open_hold;
+      frame_open      <= frame_open_next;
     end
   end
 
@@ -413,14 +416,14 @@ module chilaw_elastic_buffer
   // ---------------------------------------------------------------------------
   // Entry loads are decoded a cycle ahead, one copy for each 64-bit slice. The
   // entry at skid_write is always free while the read data register is valid.
-  logic [SKID_DEPTH-1:0] skid_load_slice [SLICES];
+  logic [SLICES*SKID_DEPTH-1:0] skid_load_slice;
 
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < SLICES; slice++) begin
       if (rst || !read_data_valid_next) begin
-        skid_load_slice[slice] <= '0;
+        skid_load_slice[SKID_DEPTH*slice +: SKID_DEPTH] <= '0;
       end else begin
-        skid_load_slice[slice] <= SKID_DEPTH'(1) << skid_write_next;
+        skid_load_slice[SKID_DEPTH*slice +: SKID_DEPTH] <= SKID_DEPTH'(1) << skid_write_next;
       end
     end
   end
@@ -428,7 +431,7 @@ module chilaw_elastic_buffer
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < SKID_DEPTH; entry++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        if (skid_load_slice[slice][entry]) begin
+        if (skid_load_slice[SKID_DEPTH*slice + entry]) begin
           skid_data[entry][SLICE_BITS*slice +: SLICE_BITS] <= read_data[SLICE_BITS*slice +: SLICE_BITS];
         end
       end
@@ -443,11 +446,11 @@ module chilaw_elastic_buffer
   // ---------------------------------------------------------------------------
   // mtx_ready drives the hold of the data slices straight from its pin. The
   // source selects are registered copies, one for each 64-bit slice.
-  logic [SLICES-1:0] output_valid_slice;
-  logic [SLICES-1:0] output_zero_slice;
-  logic [SLICES-1:0] output_skid_slice;
-  logic [1:0]        output_head_slice [SLICES];
-  logic              output_pop;
+  logic [SLICES-1:0]      output_valid_slice;
+  logic [SLICES-1:0]      output_zero_slice;
+  logic [SLICES-1:0]      output_skid_slice;
+  logic [SLICES-1:0][1:0] output_head_slice;
+  logic                   output_pop;
 
   always_ff @(posedge clk) begin
     if (rst || port_block) begin
@@ -476,32 +479,41 @@ module chilaw_elastic_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      output_zero_slice <= '0;
-      output_skid_slice <= '0;
-      for (int slice = 0; slice < SLICES; slice++) begin
-        output_head_slice[slice] <= '0;
+    output_zero_slice <= {SLICES{closing_next}};
+    output_skid_slice <= {SLICES{skid_count_next != 3'd0}};
+    for (int slice = 0; slice < SLICES; slice++) begin
+      output_head_slice[slice] <= skid_read_next;
+    end
+  end
+
+  // The pin is the last select ahead of each data flop: the other leg holds
+  // the word on the pins, or takes the head when the register is empty.
+  logic [BUS_BITS-1:0] output_data_head;
+  logic [BUS_BITS-1:0] output_data_held;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (output_zero_slice[slice]) begin
+        output_data_head[SLICE_BITS*slice +: SLICE_BITS] = '0;
+      end else if (output_skid_slice[slice]) begin
+        output_data_head[SLICE_BITS*slice +: SLICE_BITS] = skid_data[output_head_slice[slice]][SLICE_BITS*slice +: SLICE_BITS];
+      end else begin
+        output_data_head[SLICE_BITS*slice +: SLICE_BITS] = read_data[SLICE_BITS*slice +: SLICE_BITS];
       end
-    end else begin
-      output_zero_slice <= {SLICES{closing_next}};
-      output_skid_slice <= {SLICES{skid_count_next != 3'd0}};
-      for (int slice = 0; slice < SLICES; slice++) begin
-        output_head_slice[slice] <= skid_read_next;
+
+      if (output_valid_slice[slice]) begin
+        output_data_held[SLICE_BITS*slice +: SLICE_BITS] = mtx_data[SLICE_BITS*slice +: SLICE_BITS];
+      end else begin
+        output_data_held[SLICE_BITS*slice +: SLICE_BITS] = output_data_head[SLICE_BITS*slice +: SLICE_BITS];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (mtx_ready || !output_valid_slice[slice]) begin
-        if (output_zero_slice[slice]) begin
-          mtx_data[SLICE_BITS*slice +: SLICE_BITS] <= '0;
-        end else if (output_skid_slice[slice]) begin
-          mtx_data[SLICE_BITS*slice +: SLICE_BITS] <= skid_data[output_head_slice[slice]][SLICE_BITS*slice +: SLICE_BITS];
-        end else begin
-          mtx_data[SLICE_BITS*slice +: SLICE_BITS] <= read_data[SLICE_BITS*slice +: SLICE_BITS];
-        end
-      end
+    if (mtx_ready) begin
+      mtx_data <= output_data_head;
+    end else begin
+      mtx_data <= output_data_held;
     end
   end
 
@@ -534,13 +546,16 @@ module chilaw_elastic_buffer
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  // A held write must find its bank free of reads and of other writes in the
-  // next cycle, or the single holding place would overflow.
+  // A held write must find its bank free of reads and writes in the next
+  // cycle, or the single holding place would overflow. A word from the read
+  // data register must always find a free skid entry, and the front must
+  // never write into a full buffer.
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert ((bank_read & bank_write) == '0);
       assert (commit_pointer == write_pointer - POINTER_BITS'(hold_valid));
       assert (!hold_valid || (read_pointer[0] != commit_pointer[0] && write_pointer[0] != commit_pointer[0]));
-      assert (!(read_to_skid_hold && skid_count == 3'(SKID_DEPTH)));
+      assert (!(read_data_valid && skid_count == 3'(SKID_DEPTH)));
       assert (!(write_accept && buffer_free == 8'd0));
     end
   end

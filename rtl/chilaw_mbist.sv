@@ -2,7 +2,9 @@
 // chilaw_mbist.sv  March C- controller for all sixteen memories
 // =============================================================================
 
-module chilaw_mbist (
+module chilaw_mbist
+  import chilaw_mtu_pkg::*;
+(
   input  logic          clk,
   input  logic          rst,
   input  logic          bist_start,
@@ -28,7 +30,7 @@ module chilaw_mbist (
 
   // Memories 0 to 7 are the session table, 8 to 11 the clamp table and 12 to
   // 15 the elastic buffer, which has 64 words.
-  localparam int MEMORIES       = 16;
+  localparam int MEMORIES       = MACRO_COUNT;
   localparam int LARGE_MEMORIES = 12;
 
   // ---------------------------------------------------------------------------
@@ -61,9 +63,9 @@ module chilaw_mbist (
   // 5: up r0. Elements 1 to 4 read in phase 0 and write in phase 1. The
   // 64-word memories take part while the address is below 64, so they finish
   // each element early and wait.
-  logic       op_write;
-  logic       op_value;
-  logic       op_down;
+  logic       operation_write;
+  logic       operation_value;
+  logic       operation_down;
   logic       address_done;
   logic       element_done;
   logic       march_done;
@@ -71,14 +73,15 @@ module chilaw_mbist (
   logic       next_down;
 
   always_comb begin
-    op_write     = (element == 3'd0) | ((element != 3'd5) & phase);
-    op_value     = op_write ? ((element == 3'd1) | (element == 3'd3)) : ((element == 3'd2) | (element == 3'd4));
-    op_down      = (element == 3'd3) | (element == 3'd4);
-    address_done = (element == 3'd0) | (element == 3'd5) | phase;
-    element_done = address_done & (op_down ? (address == 8'd0) : (address == 8'd255));
-    march_done   = element_done & (element == 3'd5);
-    next_element = element + 3'd1;
-    next_down    = (next_element == 3'd3) | (next_element == 3'd4);
+    operation_write = (element == 3'd0) | ((element != 3'd5) & phase);
+    operation_value = operation_write ? ((element == 3'd1) | (element == 3'd3))
+                                      : ((element == 3'd2) | (element == 3'd4));
+    operation_down  = (element == 3'd3) | (element == 3'd4);
+    address_done    = (element == 3'd0) | (element == 3'd5) | phase;
+    element_done    = address_done & (operation_down ? (address == 8'd0) : (address == 8'd255));
+    march_done      = element_done & (element == 3'd5);
+    next_element    = element + 3'd1;
+    next_down       = (next_element == 3'd3) | (next_element == 3'd4);
   end
 
   always_ff @(posedge clk) begin
@@ -122,7 +125,7 @@ module chilaw_mbist (
             phase   <= 1'b0;
           end
           else if (address_done) begin
-            address <= op_down ? address - 8'd1 : address + 8'd1;
+            address <= operation_down ? address - 8'd1 : address + 8'd1;
             phase   <= 1'b0;
           end
           else begin
@@ -167,14 +170,14 @@ module chilaw_mbist (
   // ---------------------------------------------------------------------------
   logic march_active;
   logic small_active;
-  logic op_expect;
+  logic operation_expect;
 
   assign march_active = (state == MBIST_MARCH);
   assign small_active = march_active & (address[7:6] == 2'b00);
 
   always_ff @(posedge clk) begin
     if (march_active) begin
-      op_expect <= op_value;
+      operation_expect <= operation_value;
     end
   end
 
@@ -221,7 +224,7 @@ module chilaw_mbist (
       else begin
         select_copy <= select_next;
         ce_copy     <= LARGE ? march_active : small_active;
-        we_copy     <= op_write;
+        we_copy     <= operation_write;
       end
     end
 
@@ -236,7 +239,7 @@ module chilaw_mbist (
 
       always_ff @(posedge clk) begin
         if (march_active) begin
-          data_copy <= op_value;
+          data_copy <= operation_value;
         end
       end
 
@@ -259,7 +262,7 @@ module chilaw_mbist (
     end
 
     always_ff @(posedge clk) begin
-      expect_copy <= op_expect;
+      expect_copy <= operation_expect;
     end
 
     assign mismatch = expect_copy ? ~&memory_rd[DATA_BASE +: WIDTH] : |memory_rd[DATA_BASE +: WIDTH];

@@ -9,8 +9,8 @@ module chilaw_reset_sync (
   output logic port_block
 );
 
-  // Each stage is 1 while in reset. The first stage can go metastable on the
-  // release of rst_n, so only r3 and the port block take the later stages.
+  // Each stage is 1 while in reset. Only r2 and r3 leave the block, because r1
+  // can go metastable when rst_n is released.
   logic r1;
   logic r2;
   logic r3;
