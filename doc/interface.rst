@@ -274,7 +274,9 @@ The outcome of the walk is decided in this order:
 
 The MSS option is clamped when ``clamp_en`` is 1 and its value is above ``mss``: its value is replaced by
 ``mss`` and the TCP checksum is updated as ``HC' = ~(~HC + ~m + m')`` in 16-bit one's complement
-arithmetic, where ``m`` and ``m'`` are the old and new MSS values (RFC 1624, equation 3). The MSS value and
+arithmetic (RFC 1624, equation 3). ``m`` and ``m'`` are the old and new MSS values as they fall in the
+16-bit words of the checksum, counted from the start of the TCP header, so both are taken byte-swapped when
+the MSS value starts at an odd offset from the TCP header. The MSS value and
 the checksum may sit at any byte position, odd ones included, and may straddle two words. The clamp entry is
 read once for each frame, when its first word is accepted. A clamp write and a frame of the same session
 that meet inside the engine may see the old or the new entry: the order is free.
