@@ -549,9 +549,19 @@ module chilaw_elastic_buffer
   // A held write must find its bank free of reads and writes in the next
   // cycle, or the single holding place would overflow. A word from the read
   // data register must always find a free skid entry, and the front must
-  // never write into a full buffer.
+  // never write into a full buffer. The checks wait for a reset to have
+  // acted, because the state before it is arbitrary. The key register has no
+  // other reader and is removed by synthesis with the assertions.
+  logic [15:0] checks_armed;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 16'hc3a5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed == 16'hc3a5) begin
       assert ((bank_read & bank_write) == '0);
       assert (commit_pointer == write_pointer - POINTER_BITS'(hold_valid));
       assert (!hold_valid || (read_pointer[0] != commit_pointer[0] && write_pointer[0] != commit_pointer[0]));
