@@ -436,11 +436,8 @@ package chilaw_mtu_model;
             position++;
             continue;
           end
-          // Length byte outside the window: the option is not examined
-          if (position + 1 >= OPTION_WINDOW) begin
-            window_left = 1'b1;
-            break;
-          end
+          // An option that starts inside the window is examined whole, even
+          // where its length byte or its end lies beyond the window
           if (position + 1 >= limit) begin
             malformed = 1'b1;
             break;
@@ -452,10 +449,6 @@ package chilaw_mtu_model;
           end
           if (kind == 8'd2 && size == 4 && mss_option < 0) begin
             mss_option = position;
-          end
-          if (position + size > OPTION_WINDOW) begin
-            window_left = 1'b1;
-            break;
           end
           position += size;
         end
