@@ -255,7 +255,7 @@ whose frame ends before byte 20 of its TCP header, or whose data offset (high ni
 leaves with tag 1. The options of a SYN are the ``optlen`` = 4 * data offset - 20 bytes after the 20-byte
 TCP header, and ``avail`` is the number of them before the end of the frame.
 
-The options are walked from position 0 with the rules below, where ``W`` = 40 is the scan window.
+The options are walked from position 0 with the rules below, where ``W`` = 24 is the scan window.
 
 * Kind 0 (end of list) ends the walk. Kind 1 (no operation) takes one byte.
 * Every other kind takes the length in its second byte. The option is malformed if its second byte lies

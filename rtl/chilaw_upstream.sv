@@ -6,7 +6,7 @@
 // that the latency leaves, so ceil(OPTION_WINDOW_BYTES / SCAN_BYTES_PER_STAGE)
 // is at most 8.
 module chilaw_upstream #(
-  parameter int OPTION_WINDOW_BYTES  = 40,
+  parameter int OPTION_WINDOW_BYTES  = 24,
   parameter int SCAN_BYTES_PER_STAGE = 5
 ) (
   input  logic         clk,

@@ -12,7 +12,7 @@ package chilaw_mtu_model;
   // ---------------------------------------------------------------------------
   // Constants of the interface specification
   // ---------------------------------------------------------------------------
-  localparam int          OPTION_WINDOW     = 40;
+  localparam int          OPTION_WINDOW     = 24;
   localparam int          MRU_MINIMUM       = 68;
   localparam int          UPSTREAM_LATENCY  = 16;
 

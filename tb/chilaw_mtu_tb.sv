@@ -2020,7 +2020,7 @@ module chilaw_mtu_tb;
     wait_quiet();
 
     // Idle cycles among the first three words
-    options = stimulus::mss_options(40, 36, 16'd9000);
+    options = stimulus::mss_options(40, 20, 16'd9000);
     frame_bytes = stimulus::tcp_ipv4_frame(15, 15, options, 40, 8'h02, 16'h6666);
     gaps = {0, 1, 0};
     send_mrx_gaps(stimulus::pppoe_frame(frame_bytes, 8), gaps);
