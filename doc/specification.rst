@@ -171,26 +171,28 @@ decisions, and the skid beside the output register takes the words that are in t
 ------------
 
 Every word passes through the same delay line of ``L_UP`` = 16 cycles, which keeps the order and spacing of the
-MAC stream. The stages are listed below. The scan, compare and patch run beside the delay line.
+MAC stream. The stages are listed below, counted from the cycle in which the first word of a frame is in the
+capture register. The frame context moves in step with that word, and the scan, compare and patch run beside the
+delay line.
 
 ==========  ==================================================================================================
-Stage       Work
+Cycle       Work
 ==========  ==================================================================================================
-U0          ``mrx_*`` capture registers at the pins
-U1          PPPoE and PPP check, clamp lookup request, IHL, fragment offset and TCP header offset
-U2, U3      Realignment shifter removes bytes 14 to 21 and restores the Ethertype
-S1 to S8    Option scan over the 40-byte window, 5 byte positions per stage
-C           MSS compare against the clamp entry, incremental TCP checksum update
-P1, P2      MSS and checksum patch on the words in the delay line
-O           ``cls_*`` output registers, response insertion in output cycles outside a frame
+1           ``mrx_*`` capture, PPPoE and PPP check, tags 2 to 4, TCP candidate, clamp lookup request
+2, 3        Second and third header words arrive and are located
+4           End of the one idle cycle allowed among the first three words, TCP header aligned, late decision
+5           Clamp entry, scan limit, decode of the first byte positions
+6 to 13     Option walk, 5 byte positions a stage, next positions decoded in parallel
+14          Outcome, MSS compare, checksum update, patch byte selects, realignment shifter stage 1
+15          Patch into the ``cls_*`` registers, realignment shifter stage 2, response insertion
+16          Word on the ``cls_*`` pins
 ==========  ==================================================================================================
 
-The window (``OPTION_WINDOW_BYTES`` = 40) lies behind the 20-byte TCP header and ends at most in the third word
-of a frame. The scan starts in the word that holds the first window byte. Option lengths are decoded for every
-position before the walk, and one step is a small compare and select. The walk is limited by the window, the
-option bytes given by the data offset and the end of the frame. An option that crosses the window end is not
-malformed, and the SYN is clamped if its MSS option was found before it. The MSS field and the checksum can sit
-at an odd offset or straddle two words. The walk rules and outcomes are in section 6.3 of the interface
+The window (``OPTION_WINDOW_BYTES`` = 24) lies behind the 20-byte TCP header. The walk is limited by the window,
+the option bytes given by the data offset and the end of the frame. Option lengths are decoded for every
+position before the walk, and one step is a small compare and select. An option that crosses the window end is
+not malformed, and the SYN is clamped if its MSS option was found before it. The MSS field and the checksum can
+sit at an odd offset or straddle two words. The walk rules and outcomes are in section 6.3 of the interface
 specification.
 
 The clamp works when the first three words of a frame arrive with at most one idle cycle among them. A SYN that
@@ -342,7 +344,7 @@ Elastic buffer control, transmit skid and ``mtx_*``       4,500
 Elastic buffer sideband array, 128 x 11                   2,800
 Upstream capture, PPPoE check and realignment shifter     5,500
 Upstream delay line, 16 stages                            8,300
-TCP option scanner, 40 bytes in 8 stages                  3,500
+TCP option scanner, 24 bytes in 5 stages                  3,500
 MSS clamp, TCP checksum update and patch                  2,500
 Classifier output and response insertion                  1,500
 Configuration handler                                     2,500
@@ -407,28 +409,28 @@ figures for ``mtx_*`` and ``mrx_*``.
 
 ``L_UP`` is counted from the cycle in which a word is on the ``mrx_*`` pins to the cycle in which it is on the
 ``cls_*`` pins. It bounds the latency from the word that completes the TCP header, because that word is never
-ahead of the first. The worst case is a window behind a 60-byte IPv4 header, which starts in the second word. One
-step of the scan costs about 130 ps at the slow corner, and a stage has about 680 ps after clock to output,
-setup, uncertainty and OCV. Five byte positions therefore fit in a stage. ``L_UP`` is made up as below.
+ahead of the first. One step of the scan costs about 130 ps at the slow corner, and a stage has about 680 ps
+after clock to output, setup, uncertainty and OCV, so five byte positions fit in a stage. ``L_UP`` is made up as
+below.
 
 ============================================================  ======
 Step                                                          Cycles
 ============================================================  ======
-Window starts in the second word                              1
 Capture                                                       1
-Scan stages, N = ceil(40 / 5)                                 8
-MSS compare                                                   1
-Patch                                                         2
-Output register                                               1
-Word held back by the realignment                             1
+Second and third header words                                 2
 One idle cycle allowed within the first three words           1
+Alignment of the TCP header and window                        1
+Decode of the first positions, clamp entry                    1
+Walk stages, at most 8 (N = ceil(window / 5))                 8
+Compare, checksum update and patch selects                    1
+Patch and output register                                     1
 Total                                                         16
 ============================================================  ======
 
-``L_UP`` meets the limit of 16 with no cycle in reserve. A TCP header of 20 bytes behind a 20-byte IPv4 header
-ends in the first word, and the latency figure of the testbench then reaches exactly 16. Five positions per stage
-rest on the slow-corner delay of one step in the first synthesis. If only four fit, the window is cut to 32 bytes
-to keep eight stages.
+The realignment takes no cycle of its own, because the shifter sits in cycles 14 and 15 and takes the first
+eight bytes of the next word from the delay line. ``L_UP`` = 8 + N meets the limit of 16 with eight walk stages,
+which bounds the window at 40 bytes. Within that bound the window was set to 24 bytes at the first synthesis,
+because the design then stood far above the estimate of 50,000 cells and the smallest window comes nearest it.
 
 8.6 Elastic buffer and tm_ready reserve
 ---------------------------------------
