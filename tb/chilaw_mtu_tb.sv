@@ -148,6 +148,7 @@ module chilaw_mtu_tb;
     clamp_change change;
     bit          bist_run;
     bit          bist_busy;
+    bit          bist_race;
     longint      command_edge;
   endclass
 
@@ -534,6 +535,8 @@ module chilaw_mtu_tb;
   logic [31:0] bist_status_word;
   int          bist_busy_pending;
   bit          bist_command_busy;
+  bit          bist_race_armed;
+  int          bist_race_outcomes[3];
 
   // counters
   logic [31:0] drop_count;
@@ -963,6 +966,18 @@ module chilaw_mtu_tb;
       int               checked;
       seen     = response_seen_queue.pop_front();
       expected = response_queue.pop_front();
+      // A start that meets a pin-started run is ignored: busy, no second run
+      if (expected.bist_race && seen.data[2] == 8'h02) begin
+        expected.answer.data[2] = 8'h02;
+        for (int i = 4; i < 8; i++) begin
+          expected.answer.data[i] = 8'h00;
+        end
+        expected.answer.data_known = 1'b1;
+        expected.bist_run          = 1'b0;
+        bist_race_outcomes[1]++;
+      end else if (expected.bist_race) begin
+        bist_race_outcomes[0]++;
+      end
       checked  = expected.answer.data_known ? 8 : 4;
       responses_checked++;
       for (int i = 0; i < checked; i++) begin
@@ -1029,8 +1044,9 @@ module chilaw_mtu_tb;
           expected.bist_busy = 1'b1;
           bist_busy_pending++;
         end else begin
-          expected.bist_run = 1'b1;
-          bist_ran          = 1'b1;
+          expected.bist_run  = 1'b1;
+          expected.bist_race = bist_race_armed;
+          bist_ran           = 1'b1;
           bist_active       = 1'b1;
           bist_start_edge   = command_edge;
           add_clamp_zero(command_edge);
@@ -2120,6 +2136,70 @@ module chilaw_mtu_tb;
     end
     wait_quiet();
 
+    // Entries in every session and clamp memory, both halves and all quarters of a word
+    for (int memory = 0; memory < 8; memory++) begin
+      int base;
+      base   = 512 * memory + 2 * memory;
+      packet = {};
+      add_command(packet, OP_SESSION_WRITE, 16'(base), session_entry(16'h4000 | 16'(base), 200 + 20 * memory, 1'b1, 1'b1));
+      add_command(packet, OP_SESSION_WRITE, 16'(base + 1), session_entry(16'h5000 | 16'(base + 1), 1500 - 10 * memory, 1'b1, 1'b0));
+      add_command(packet, OP_SESSION_WRITE, 16'(base + 257), session_entry(16'h7000 | 16'(memory), 900, 1'b1, 1'b1));
+      add_command(packet, OP_SESSION_READ, 16'(base), 32'd0);
+      add_command(packet, OP_SESSION_READ, 16'(base + 1), 32'd0);
+      add_command(packet, OP_SESSION_READ, 16'(base + 257), 32'd0);
+      send_tm(packet, 0, 1'b1);
+      send_tm(stimulus::ipv4_packet(600), base);
+      send_tm(stimulus::ipv4_packet(600), base + 1);
+      send_tm(stimulus::ipv4_packet(600), base + 257);
+    end
+    for (int memory = 0; memory < 4; memory++) begin
+      int base;
+      base   = 1024 * memory + 4 * memory + 64;
+      packet = {};
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        add_command(packet, OP_CLAMP_WRITE, 16'(base + quarter), {16'd0, clamp_entry(1'b1, 600 + 100 * memory + 10 * quarter)});
+      end
+      add_command(packet, OP_CLAMP_WRITE, 16'(base + 515), {16'd0, clamp_entry(1'b1, 540 + memory)});
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        add_command(packet, OP_CLAMP_READ, 16'(base + quarter), 32'd0);
+      end
+      add_command(packet, OP_CLAMP_READ, 16'(base + 515), 32'd0);
+      send_tm(packet, 0, 1'b1);
+    end
+    // Rewrite one half and one quarter in separate packets, the others must stay
+    for (int memory = 0; memory < 8; memory++) begin
+      write_session(512 * memory + 2 * memory + 1, session_entry(16'h3000 | 16'(memory), 700, 1'b1, 1'b1));
+    end
+    for (int memory = 0; memory < 4; memory++) begin
+      write_clamp(1024 * memory + 4 * memory + 64 + 2, clamp_entry(1'b1, 520 + memory));
+    end
+    wait_quiet();
+    packet = {};
+    for (int memory = 0; memory < 8; memory++) begin
+      add_command(packet, OP_SESSION_READ, 16'(512 * memory + 2 * memory), 32'd0);
+      add_command(packet, OP_SESSION_READ, 16'(512 * memory + 2 * memory + 1), 32'd0);
+    end
+    for (int memory = 0; memory < 4; memory++) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        add_command(packet, OP_CLAMP_READ, 16'(1024 * memory + 4 * memory + 64 + quarter), 32'd0);
+      end
+    end
+    send_tm(packet, 0, 1'b1);
+    for (int memory = 0; memory < 8; memory++) begin
+      send_tm(stimulus::ipv4_packet(800), 512 * memory + 2 * memory);
+      send_tm(stimulus::ipv4_packet(800), 512 * memory + 2 * memory + 1);
+    end
+    wait_quiet();
+    for (int memory = 0; memory < 4; memory++) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        send_mrx(stimulus::pppoe_frame(stimulus::tcp_ipv4_frame(5, 10, stimulus::common_syn_options(16'd1460), 0, 8'h02,
+                                                                16'(stimulus::random32())), 1024 * memory + 4 * memory + 64 + quarter), 2);
+      end
+      send_mrx(stimulus::pppoe_frame(stimulus::tcp_ipv4_frame(5, 10, stimulus::common_syn_options(16'd1460), 0, 8'h02,
+                                                              16'(stimulus::random32())), 1024 * memory + 4 * memory + 64 + 515), 2);
+    end
+    wait_quiet();
+
     // Unknown opcodes, no-operation, ignored index bits and trailing bytes
     packet = {};
     add_command(packet, 8'h07, 16'd1, 32'd0);
@@ -2295,6 +2375,70 @@ module chilaw_mtu_tb;
     mtx_mode = READY_HIGH;
     wait_quiet(12000);
     send_tm(stimulus::ipv4_packet(100), 4);
+    wait_quiet();
+
+    // Start directly behind a packet, long fragmented ones included, which must leave whole first
+    for (int round = 0; round < 24; round++) begin
+      int lengths[4] = '{60, 130, 1400, 2600};
+      int length;
+      int gap;
+      length = lengths[round % 4];
+      gap    = (round / 4) * (round / 4);
+      configure_range(0, 4);
+      write_session(6, session_entry(16'h6006, (length > 1000) ? 140 + 20 * (round / 4) : 1500, 1'b1, 1'b1));
+      wait_quiet();
+      mtx_mode = (round % 8 >= 6) ? READY_LOW : READY_HIGH;
+      send_tm(stimulus::ipv4_packet(length), 6);
+      packet = {};
+      add_command(packet, OP_BIST_START, 16'd0, 32'd0);
+      add_command(packet, OP_STATUS_READ, 16'd2, 32'd0);
+      add_command(packet, OP_SESSION_READ, 16'd6, 32'd0);
+      send_tm(packet, 0, 1'b1, gap);
+      if (mtx_mode == READY_LOW) begin
+        cycles(20 + 5 * round);
+        mtx_mode = READY_HIGH;
+      end
+      wait_quiet(12000);
+    end
+
+    // Pin start racing a command start: one run, the command ignored if it came second
+    bist_race_armed = 1'b1;
+    for (int offset = 0; offset < 24; offset++) begin
+      tm_item start;
+      configure_range(0, 2);
+      wait_quiet();
+      packet = {};
+      add_command(packet, OP_BIST_START, 16'(offset), 32'd0);
+      send_tm(packet, 0, 1'b1);
+      start = tm_queue[$];
+      while (start.word_edges.size() < 1) begin
+        @(negedge clk);
+      end
+      cycles(offset);
+      $display("%0d pin start %0d cycles after the BIST start command", cycle, offset);
+      test_bist_start = 1'b1;
+      @(negedge clk);
+      test_bist_start = 1'b0;
+      for (int wait_cycles = 0; bist_active; wait_cycles++) begin
+        if (wait_cycles == 8000) begin
+          fail("memory BIST not done 8000 cycles after a pin start that met a command start");
+          break;
+        end
+        @(negedge clk);
+      end
+      cycles(300);
+      // Discarded with the engine's words by the pin start: no response
+      if (response_queue.size() > 0 && response_queue[0].bist_race && response_seen_queue.size() == 0) begin
+        void'(response_queue.pop_front());
+        bist_race_outcomes[2]++;
+      end
+      wait_quiet(12000);
+    end
+    bist_race_armed = 1'b0;
+    $display("BIST start race: %0d runs by command, %0d busy, %0d discarded", bist_race_outcomes[0],
+             bist_race_outcomes[1], bist_race_outcomes[2]);
+    configure_range(0, 4);
+    send_tm(stimulus::ipv4_packet(300), 2);
     wait_quiet();
   endtask
 
@@ -2617,7 +2761,8 @@ module chilaw_mtu_tb;
     end
     stimulus::random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
     void'(stimulus::random32());
-    cycle_limit = 120000;
+    // The command BIST test holds about fifty memory BIST runs
+    cycle_limit = (test_name == "bist_command") ? 240000 : 120000;
 
     // Every bench variable is set here, because gate-level runs start them random
     cycle                 = 0;
@@ -2660,6 +2805,8 @@ module chilaw_mtu_tb;
     bist_status_word      = 32'd0;
     bist_busy_pending     = 0;
     bist_command_busy     = 1'b0;
+    bist_race_armed       = 1'b0;
+    bist_race_outcomes    = '{0, 0, 0};
     drop_count            = 32'd0;
     late_count            = 32'd0;
     up_frames_checked     = 0;
