@@ -14,9 +14,10 @@ export RTL_FILES
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 LOG_DIR  := $(BUILD_DIR)/logs
 NETLIST  := $(BUILD_DIR)/synth/$(DESIGN).v
-STAGE_SCRIPTS := flow/common.tcl flow/config.mk $(FUNC_SDC) constraints/chilaw_mtu.sdc
+STAGE_SCRIPTS := flow/common.tcl flow/config.mk $(FUNC_SDC)
 
-.PHONY: all libs synth floorplan scan pdn place check-floorplan test-check-floorplan early clean
+.PHONY: all libs synth floorplan scan pdn place check-floorplan test-check-floorplan test-flow-guards tests \
+        early place-report function ci clean
 
 all: place check-floorplan
 
@@ -67,8 +68,70 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/scan_chains.odb flow/detail_place.tcl $(ST
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-check-floorplan: $(BUILD_DIR)/placed.odb
+check-floorplan: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/scan.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+# The check must fail on each planted fault, with the miss that names it
+FLOORPLAN_FAULTS := rotated:macro_orientation moved_pin:pin_sides
+
+test-check-floorplan: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/scan.odb
+	@for entry in $(FLOORPLAN_FAULTS); do \
+	  fault=$${entry%%:*}; \
+	  miss=$${entry#*:}; \
+	  FAULT=$$fault $(OPENROAD) tests/floorplan_faults.tcl > $(LOG_DIR)/fault_$$fault.log 2>&1 || exit 1; \
+	  if CHECK_DB=$(BUILD_DIR)/tests/$$fault.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	      > $(LOG_DIR)/check_$$fault.log 2>&1; then \
+	    echo "FAIL $$fault: the floorplan check passed"; \
+	    exit 1; \
+	  fi; \
+	  if ! grep -q "^FAIL $$miss " $(LOG_DIR)/check_$$fault.log; then \
+	    echo "FAIL $$fault: the floorplan check did not report $$miss"; \
+	    exit 1; \
+	  fi; \
+	  grep "^FAIL $$miss " $(LOG_DIR)/check_$$fault.log; \
+	  echo "PASS $$fault: caught as $$miss"; \
+	done
+
+# Each stop check of the flow must end the run on its planted fault
+FLOW_GUARDS := unmatched unconstrained macro supply
+
+test-flow-guards: $(BUILD_DIR)/scan.odb $(BUILD_DIR)/pdn.odb
+	@for guard in $(FLOW_GUARDS); do \
+	  if GUARD=$$guard $(OPENROAD) tests/flow_guards.tcl > $(LOG_DIR)/guard_$$guard.log 2>&1; then \
+	    echo "FAIL $$guard: the flow did not stop"; \
+	    exit 1; \
+	  fi; \
+	  if ! grep -q "^FLOW FAIL" $(LOG_DIR)/guard_$$guard.log; then \
+	    echo "FAIL $$guard: the run ended without a flow stop"; \
+	    tail -5 $(LOG_DIR)/guard_$$guard.log; \
+	    exit 1; \
+	  fi; \
+	  echo "PASS $$guard: $$(grep -m1 '^FLOW FAIL' $(LOG_DIR)/guard_$$guard.log)"; \
+	done
+
+tests: test-check-floorplan test-flow-guards
+
+early: $(BUILD_DIR)/placed.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/placed.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+place-report: $(BUILD_DIR)/placed.odb
+	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOG_DIR)/8_congestion.log
+	$(OPENROAD) flow/layout_image.tcl > $(LOG_DIR)/8_layout_image.log 2>&1
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/reports/layout_boxes.txt $(BUILD_DIR)/reports/placed.png
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# Function checks of the sign-off command, beside the flow (make -j2 ci)
+SIGNOFF_FUNCTION_OUT := build/signoff-function
+
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_FUNCTION_OUT) -j 5
+
+ci: function place check-floorplan tests early
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(BUILD_DIR)/*.odb $(BUILD_DIR)/tests

@@ -78,7 +78,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/chilaw_mtu_func.sdc"
+      "constraints/chilaw_mtu_func.sdc",
+      "constraints/chilaw_mtu.sdc"
     ]
   },
   "goal": {

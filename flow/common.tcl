@@ -63,17 +63,52 @@ proc load_stage {stage} {
   read_db $::build_dir/$stage.odb
   read_constraints
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Until the tree is built, clock pins see the slew that the tree must meet
+  set_clock_transition 60 [get_clocks clk]
 }
 
 # Endpoints without a check, outputs without a budget, clocks or loops that time
-# nothing. rst_n is left out of the input check because it is bounded by a
-# maximum delay instead of an input delay.
+# nothing. OpenSTA counts an endpoint that only set_max_delay bounds (the reset
+# synchronizer behind rst_n) as unconstrained, so such an endpoint is let pass
+# when its worst path is a path-delay check.
+proc bounded_by_max_delay {name} {
+  foreach path_end [find_timing_paths -to [get_pins $name] -path_delay max] {
+    if {[$path_end is_path_delay]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc check_constrained {} {
-  set clean [check_setup -verbose -unconstrained_endpoints -no_output_delay -multiple_clock \
-    -no_clock -loops -generated_clocks]
-  if {!$clean} {
+  set failures 0
+  # no input delay, no output delay, multiple clocks, no clock, unconstrained
+  # endpoints, loops, generated clocks
+  foreach error [sta::check_timing_cmd 0 1 1 1 1 1 1] {
+    set message [lindex $error 0]
+    set names   [lrange $error 1 end]
+    if {[string match "*unconstrained endpoint*" $message]} {
+      set open {}
+      foreach name $names {
+        if {![bounded_by_max_delay $name]} {
+          lappend open $name
+        }
+      }
+      if {![llength $open]} continue
+      set names $open
+      set message "Unconstrained endpoints: [llength $names]"
+    }
+    puts $message
+    foreach name $names {
+      puts "  $name"
+    }
+    incr failures
+  }
+  if {$failures} {
     fail "check_setup found unconstrained or unclocked logic"
   }
+  puts "Constraints: every endpoint is constrained"
 }
 
 proc write_stage {stage} {
@@ -135,4 +170,31 @@ proc check_macros {} {
     fail "$errors illegal macro placements"
   }
   puts "Macros: [llength $macros] fixed, legal"
+}
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+# Every power and ground pin of every instance is on VDD or VSS
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        if {$open < 20} {
+          puts "Supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    fail "$open supply pins are unconnected"
+  }
+  puts "Supplies: every supply pin is connected"
 }

@@ -68,6 +68,7 @@ export MACRO_ROWS_HALO_Y := $(MACRO_HALO)
 export PLACE_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 export PLACE_DENSITY    := 0.62
 export MIN_ROUTING_LAYER := M2
+export MIN_CLK_ROUTING_LAYER := M4
 export MAX_ROUTING_LAYER := M7
 export SETUP_SLACK_MARGIN := 0
 export SCAN_CHAINS      := 16

@@ -67,6 +67,7 @@ initialize_floorplan \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
   -site $::env(SITE)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+suppress_message PPL 70
 
 set core_left   $margin
 set core_bottom $margin

@@ -17,3 +17,34 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/chilaw_mtu_func.sdc", "constraints/chilaw_mtu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/chilaw_mtu_shift.sdc", "constraints/chilaw_mtu.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/chilaw_mtu_mbist.sdc", "constraints/chilaw_mtu.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan and reset
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { test_scan_en = 0 }
+ports  = ["test_scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "asynchronous reset pin into the three-stage reset synchronizer"

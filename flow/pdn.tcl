@@ -1,0 +1,95 @@
+# ==============================================================================
+# pdn.tcl  Power grid from M1 rails to the M9 mesh
+# ==============================================================================
+
+source flow/common.tcl
+
+load_stage scan
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 10.8 -offset 1.0
+
+# The elastic buffer carries 16 mW of macro power on under 10,000 um2, so M8
+# and M9 get a second pair of straps in each pitch over it.
+set buffer_box {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_buffer_ram_\d+\.u_macro$} [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {![llength $buffer_box]} {
+    set buffer_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign $buffer_box x0 y0 x1 y1
+  set buffer_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+if {![llength $buffer_box]} {
+  fail "no elastic buffer macros found"
+}
+set core [$block getCoreArea]
+lassign $buffer_box x0 y0 x1 y1
+set pitch 10.8
+set first_x [expr {ceil((($x0 - [$core xMin]) / double($dbu) - 6.4) / $pitch) * $pitch + 6.4}]
+set first_y [expr {ceil((($y0 - [$core yMin]) / double($dbu) - 6.4) / $pitch) * $pitch + 6.4}]
+set count_x [expr {int(($x1 - $x0) / double($dbu) / $pitch) + 1}]
+set count_y [expr {int(($y1 - $y0) / double($dbu) / $pitch) + 1}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $pitch -offset $first_y \
+  -number_of_straps $count_y
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $pitch -offset $first_x \
+  -number_of_straps $count_x
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default V6 arrays stand 34 nm apart and the deck wants 45
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+# Default V8 arrays break the GDS wire checks
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The SRAM supply pins run along M4 across the whole macro. The core M5 straps
+# cross every macro and take vias down to them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256} \
+  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+# A strap that grazes a macro edge overlaps its M4 pins too little for a cut;
+# the straps across the macro carry the supply, as check_power_grid shows.
+suppress_message PDN 110
+pdngen
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $report_dir/power_grid_$net.rpt} message]} {
+    fail "$net: $message"
+  }
+}
+check_supplies
+
+write_stage pdn
