@@ -1989,6 +1989,15 @@ module chilaw_mtu_tb;
     send_mrx(stimulus::pppoe_frame(stimulus::tcp_ipv4_frame(5, 15, options, 10, 8'h02, 16'h1111), 2), 0);
     send_mrx(stimulus::pppoe_frame(stimulus::tcp_ipv4_frame(15, 15, options, 0, 8'h02, 16'h1111), 2), 0);
 
+    // A 20-byte option list, then an 18-byte Fast Open cookie across the
+    // window end: the MSS was found before it, so the SYN is clamped
+    options = stimulus::common_syn_options(16'd9000);
+    append(options, {8'h22, 8'h12});
+    append(options, stimulus::random_bytes(16));
+    append(options, {8'h01, 8'h01});
+    send_mrx(stimulus::pppoe_frame(stimulus::tcp_ipv4_frame(5, 15, options, 0, 8'h02, 16'h1212), 2), 0);
+    send_mrx(stimulus::pppoe_frame(stimulus::tcp_ipv4_frame(15, 15, options, 12, 8'h02, 16'h1212), 3), 0);
+
     // MSS option past the window
     for (int position = 37; position <= 39; position++) begin
       options = slice(stimulus::mss_options(44, position, 16'd9000), 0, 40);
