@@ -195,7 +195,7 @@ Chilaw-MTU interface specification and the Chilaw-MTU specification.
      - Later IPv4 fragments were scanned as if they began with a TCP header.
      - major
      - Only frames with fragment offset 0 are scanned.
-     - ``clamp``
+     - ``upstream``
    * - 4
      - A packet cut by reset or by a pin-started BIST leaves a tail without its head.
      - major
@@ -213,4 +213,5 @@ Chilaw-MTU interface specification and the Chilaw-MTU specification.
        found MSS went to the exception path.
      - minor
      - An option that crosses the window end is not malformed. The SYN is clamped if its MSS option was found.
-     - ``clamp``
+       The window is 24 bytes, so this case is the one that traffic meets.
+     - ``clamp`` (Fast Open cookie across the window end)
