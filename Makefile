@@ -17,7 +17,7 @@ NETLIST  := $(BUILD_DIR)/synth/$(DESIGN).v
 STAGE_SCRIPTS := flow/common.tcl flow/config.mk $(FUNC_SDC)
 
 .PHONY: all libs synth floorplan scan pdn place check-floorplan test-check-floorplan test-flow-guards tests \
-        early place-report function ci clean
+        early place-report function flow-ci ci clean
 
 all: place check-floorplan
 
@@ -92,21 +92,24 @@ test-check-floorplan: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/scan.odb
 	  echo "PASS $$fault: caught as $$miss"; \
 	done
 
-# Each stop check of the flow must end the run on its planted fault
-FLOW_GUARDS := unmatched unconstrained macro supply
+# Each stop check of the flow must end the run on its planted fault, naming it
+FLOW_GUARDS := unmatched:u_missing_unit unconstrained:tm_ready unbudgeted:tm_valid macro:R180 \
+               supply:unconnected
 
 test-flow-guards: $(BUILD_DIR)/scan.odb $(BUILD_DIR)/pdn.odb
-	@for guard in $(FLOW_GUARDS); do \
+	@for entry in $(FLOW_GUARDS); do \
+	  guard=$${entry%%:*}; \
+	  cause=$${entry#*:}; \
 	  if GUARD=$$guard $(OPENROAD) tests/flow_guards.tcl > $(LOG_DIR)/guard_$$guard.log 2>&1; then \
 	    echo "FAIL $$guard: the flow did not stop"; \
 	    exit 1; \
 	  fi; \
-	  if ! grep -q "^FLOW FAIL" $(LOG_DIR)/guard_$$guard.log; then \
-	    echo "FAIL $$guard: the run ended without a flow stop"; \
+	  if ! grep -q "^FLOW FAIL" $(LOG_DIR)/guard_$$guard.log || ! grep -q "$$cause" $(LOG_DIR)/guard_$$guard.log; then \
+	    echo "FAIL $$guard: the run ended without a flow stop on $$cause"; \
 	    tail -5 $(LOG_DIR)/guard_$$guard.log; \
 	    exit 1; \
 	  fi; \
-	  echo "PASS $$guard: $$(grep -m1 '^FLOW FAIL' $(LOG_DIR)/guard_$$guard.log)"; \
+	  echo "PASS $$guard: $$(grep -m1 "$$cause" $(LOG_DIR)/guard_$$guard.log)"; \
 	done
 
 tests: test-check-floorplan test-flow-guards
@@ -131,7 +134,12 @@ SIGNOFF_FUNCTION_OUT := build/signoff-function
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_FUNCTION_OUT) -j 5
 
-ci: function place check-floorplan tests early
+# The flow steps each take the whole thread budget, so they run one after
+# another, beside the function checks
+flow-ci:
+	$(MAKE) -j1 place check-floorplan tests early
+
+ci: function flow-ci
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(BUILD_DIR)/*.odb $(BUILD_DIR)/tests

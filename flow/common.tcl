@@ -33,18 +33,8 @@ proc read_physical {} {
 }
 
 # ------------------------------------------------------------------------------
-# Guards
+# Stage databases
 # ------------------------------------------------------------------------------
-
-# A query that matches nothing stops the flow. OpenSTA only warns about it, so
-# its warning procedure is replaced for "not found" messages.
-proc ::sta::sta_warn {id message} {
-  if {[string match "*not found*" $message]} {
-    error "STA-$id $message"
-  }
-  utl::warn STA $id $message
-}
-
 proc fail {message} {
   puts "FLOW FAIL: $message"
   exit 1
@@ -68,12 +58,32 @@ proc load_stage {stage} {
   set_clock_transition 60 [get_clocks clk]
 }
 
-# Endpoints without a check, outputs without a budget, clocks or loops that time
-# nothing. OpenSTA counts an endpoint that only set_max_delay bounds (the reset
-# synchronizer behind rst_n) as unconstrained, so such an endpoint is let pass
-# when its worst path is a path-delay check.
+proc write_stage {stage} {
+  write_db $::build_dir/$stage.odb
+}
+
+# ------------------------------------------------------------------------------
+# Guards
+# ------------------------------------------------------------------------------
+
+# A query that matches nothing stops the flow. OpenSTA only warns about it, so
+# its warning procedure is replaced for "not found" messages.
+proc ::sta::sta_warn {id message} {
+  if {[string match "*not found*" $message]} {
+    error "STA-$id $message"
+  }
+  utl::warn STA $id $message
+}
+
+# Endpoints without a check, ports without a budget, clocks or loops that time
+# nothing. OpenSTA counts a pin that only set_max_delay bounds (rst_n and the
+# reset synchronizer behind it) as unconstrained, so such a pin is let pass
+# when its worst path is a path-delay check. check_timing misses an output
+# whose delay was removed, so every output is also asked for its path.
 proc bounded_by_max_delay {name} {
-  foreach path_end [find_timing_paths -to [get_pins $name] -path_delay max] {
+  set pin [get_pins -quiet $name]
+  set options [expr {[llength $pin] ? [list -to $pin] : [list -from [get_ports $name]]}]
+  foreach path_end [find_timing_paths {*}$options -path_delay max] {
     if {[$path_end is_path_delay]} {
       return 1
     }
@@ -85,10 +95,10 @@ proc check_constrained {} {
   set failures 0
   # no input delay, no output delay, multiple clocks, no clock, unconstrained
   # endpoints, loops, generated clocks
-  foreach error [sta::check_timing_cmd 0 1 1 1 1 1 1] {
+  foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     set message [lindex $error 0]
     set names   [lrange $error 1 end]
-    if {[string match "*unconstrained endpoint*" $message]} {
+    if {[regexp {unconstrained endpoint|set_input_delay} $message]} {
       set open {}
       foreach name $names {
         if {![bounded_by_max_delay $name]} {
@@ -97,7 +107,6 @@ proc check_constrained {} {
       }
       if {![llength $open]} continue
       set names $open
-      set message "Unconstrained endpoints: [llength $names]"
     }
     puts $message
     foreach name $names {
@@ -105,14 +114,25 @@ proc check_constrained {} {
     }
     incr failures
   }
+
+  set open {}
+  foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "output"} continue
+    foreach path_end [find_timing_paths -to $port -unconstrained -path_delay max] {
+      if {[$path_end is_unconstrained]} {
+        lappend open [get_full_name $port]
+      }
+    }
+  }
+  if {[llength $open]} {
+    puts "Outputs without a check: [lrange $open 0 9]"
+    incr failures
+  }
+
   if {$failures} {
     fail "check_setup found unconstrained or unclocked logic"
   }
   puts "Constraints: every endpoint is constrained"
-}
-
-proc write_stage {stage} {
-  write_db $::build_dir/$stage.odb
 }
 
 # ------------------------------------------------------------------------------

@@ -17,10 +17,6 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-proc dbu {value} {
-  return [expr {int(round($value * $::dbu))}]
-}
-
 # ------------------------------------------------------------------------------
 # Areas from the netlist
 # ------------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ==============================================================================
-# global_place.tcl  Timing- and routability-driven global placement
+# global_place.tcl  Port registers and timing-driven global placement
 # ==============================================================================
 
 source flow/common.tcl
@@ -83,6 +83,8 @@ foreach {prefix edge} {tm_ north cls_ north mtx_ south mrx_ south} {
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
+# Routability mode stays off: the trial global route of the placed design
+# overflows nowhere, and its inflation rounds cost about ten minutes.
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 foreach register $pinned {

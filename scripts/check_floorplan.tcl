@@ -13,14 +13,32 @@ set start_file  [expr {[info exists ::env(CHECK_START_DB)] ? $::env(CHECK_START_
 
 set misses 0
 
+# Open items: a row 'floorplan.ITEM reason' in signoff/pending lets the miss of
+# ITEM stand as PENDING. A row that matches no miss is a miss of its own.
+set pending      [dict create]
+set pending_seen [list]
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^floorplan\.(\S+)\s+(.+)$} $line -> item reason]} {
+      dict set pending $item $reason
+    }
+  }
+  close $handle
+}
+
 proc figure {name value format} {
   puts [format "%-34s $format" $name $value]
 }
 
 proc check {name passed value {limit ""}} {
   set word [expr {$passed ? "PASS" : "FAIL"}]
+  if {!$passed && [dict exists $::pending $name]} {
+    set word PENDING
+    lappend ::pending_seen $name
+  }
   puts [format "%-4s %-34s %s%s" $word $name $value [expr {$limit eq "" ? "" : "  (limit $limit)"}]]
-  if {!$passed} {
+  if {$word eq "FAIL"} {
     incr ::misses
   }
 }
@@ -532,6 +550,13 @@ foreach prefix {tm_ cls_ mtx_ mrx_} {
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
+foreach item [dict keys $pending] {
+  if {$item ni $pending_seen} {
+    puts "FAIL pending row floorplan.$item matches no miss"
+    incr misses
+  }
+}
+
 if {$misses} {
   puts "CHECK FLOORPLAN FAIL: $misses misses"
   exit 1

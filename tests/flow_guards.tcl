@@ -2,10 +2,7 @@
 # flow_guards.tcl  Planted faults for the flow's own stop checks
 # ==============================================================================
 
-# GUARD selects the fault. Each case must end in "FLOW FAIL" with exit 1:
-# unmatched (a constraint that matches nothing), unconstrained (an output
-# without its budget), macro (a session macro turned R180), supply (a cell
-# taken off VDD).
+# GUARD selects the fault, and each must end in "FLOW FAIL" with exit 1
 
 source flow/common.tcl
 
@@ -18,6 +15,11 @@ switch -- $guard {
   unconstrained {
     load_stage scan
     unset_output_delay -clock clk [get_ports tm_ready]
+    check_constrained
+  }
+  unbudgeted {
+    load_stage scan
+    unset_input_delay -clock clk [get_ports tm_valid]
     check_constrained
   }
   macro {

@@ -1,0 +1,27 @@
+==========================================
+Chilaw-MTU runs
+==========================================
+
+1 Run table
+===========
+
+The table lists every run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+and 25 ps of uncertainty, in the ``func`` mode, from the placement's own estimate of the parasitics with an
+ideal clock. Hold, overflow and DRC need a clock tree and routing, which no run has reached yet.
+
+===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
+Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Overflow  DRC    Cells      Area um2
+===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
+1    before      synthesis        40              n/a      n/a      n/a     n/a       n/a    124,109    n/a
+     07623a7
+2    55772b0     detailed         40              0        0        n/a     n/a       n/a    124,501    19,197
+                 placement
+3    b86467d     detailed         24              see 3    see 3    n/a     n/a       n/a    see 3      see 3
+                 placement
+===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
+
+The area is the placed standard-cell area without taps and macros. The records follow.
+
+* Run 1: ``r01_first_synthesis.rst``
+* Run 2: ``r02_first_placement.rst``
+* Run 3: ``r03_ci_window_24.rst``

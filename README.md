@@ -47,7 +47,7 @@ accepted size (24 bytes), which brought the count from 124,125 to 118,527 cells.
 The project needs the machine's tools on PATH: `signoff`, `yosys` (with `read_slang`), `openroad`,
 `verilator`, `iverilog`, and the ORFS ASAP7 platform in `$FLOW_HOME`. The test command is
 
-    make ci
+    make -j2 ci
 
 It runs the function checks of `signoff` (lock, design, bench, mutants), the flow through placement, the
 project's floorplan check, its planted-fault tests and `signoff run --early` on the placed database. The flow
