@@ -7,7 +7,9 @@ Chilaw-MTU runs
 
 The table lists every run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
 and 25 ps of uncertainty, in the ``func`` mode, from the placement's own estimate of the parasitics with an
-ideal clock. Hold, overflow and DRC need a clock tree and routing, which no run has reached yet.
+ideal clock. Overflow is that of a trial global route of the placed design. Hold and DRC need a clock tree and
+routing, which no run has reached yet. The cell count of a placed run includes the buffers of repair and
+excludes the taps.
 
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Overflow  DRC    Cells      Area um2
@@ -16,7 +18,7 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
      07623a7
 2    55772b0     detailed         40              0        0        n/a     n/a       n/a    124,501    19,197
                  placement
-3    b86467d     detailed         24              see 3    see 3    n/a     n/a       n/a    see 3      see 3
+3    2e6fd5c     detailed         24              0        0        n/a     0         n/a    115,668    18,028
                  placement
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
@@ -24,4 +26,4 @@ The area is the placed standard-cell area without taps and macros. The records f
 
 * Run 1: ``r01_first_synthesis.rst``
 * Run 2: ``r02_first_placement.rst``
-* Run 3: ``r03_ci_window_24.rst``
+* Run 3: ``r03_window_24.rst``

@@ -20,14 +20,17 @@ The requirements estimate about 50,000 cells, and the locked ceiling is 100,000 
 that for the synthesized netlist). The count is 2.5 times the estimate. A count of the flop bits by unit, from
 Yosys after ``proc`` on the same RTL, showed the causes.
 
-=========================  ==========  ===========================================================
+=========================  ==========  =================================================================
 Unit                       Flop bits   Main contents
-=========================  ==========  ===========================================================
+=========================  ==========  =================================================================
 Upstream                   11,697      Delay line (6,264), option scanner (2,427), realignment (1,108)
-Downstream front           3,526+      Seven 512-bit stages behind the three-cycle lookup
+Downstream front           3,526       Seven 512-bit stages behind the three-cycle lookup
 Elastic buffer             5,663       Sideband array, four-word skid, read and output registers
-Tables, handler, BIST      about 2,000
-=========================  ==========  ===========================================================
+Tables, handler, BIST      1,999
+=========================  ==========  =================================================================
+
+The count after ``proc`` leaves out arrays that Yosys still holds as memories, so the elastic buffer figure is
+that of its own mapped synthesis.
 
 The plan counted about one cell for each flop. In ASAP7 the only scan flop has an inverted output and no
 enable, so each held bit costs a select gate and each flop an inverter.

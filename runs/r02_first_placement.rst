@@ -28,10 +28,11 @@ The worst register paths by unit were the downstream advance loop (+3.2 ps), ``m
 data register (+5.3 ps) and the upstream frame-byte extraction (+12.2 ps). The scan chains came out at 1,810 and
 1,811 flops. The floor plan is shown in ``placed.png``.
 
-The project's floorplan check failed on the distance of the port registers from their pins, which the
-specification wants within about 15 um: the 95th percentile was 38.6 um for ``tm_*``, 52.0 for ``cls_*``,
-87.0 for ``mtx_*`` and 115.9 for ``mrx_*``. Timing met nevertheless, but the check stands, and a placement
-region for the port registers is the planned fix.
+The project's floorplan check, run on an earlier placement of the same floorplan, failed on the distance of
+the port registers from their pins, which the specification wants within about 15 um: the 95th percentile was
+38.6 um for ``tm_*``, 52.0 for ``cls_*``, 87.0 for ``mtx_*`` and 115.9 for ``mrx_*``, and the worst 143.5 um.
+Timing met nevertheless. The check was not repeated on this run. Placing the port registers in a band under
+their pins followed in run 3.
 
 Not run: clock tree, routing, hold, parasitic extraction. The slack is the placer's estimate with an ideal
 clock.
