@@ -27,3 +27,4 @@ The area is the placed standard-cell area without taps and macros. The records f
 * Run 1: ``r01_first_synthesis.rst``
 * Run 2: ``r02_first_placement.rst``
 * Run 3: ``r03_window_24.rst``
+* Run 4 (bench and mutants, no layout): ``r04_bench_mutants.rst``
