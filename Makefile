@@ -62,7 +62,7 @@ $(BUILD_DIR)/scan_chains.odb: $(BUILD_DIR)/global_place.odb flow/scan_stitch.tcl
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOG_DIR)/6_scan_stitch.log
 
 place: $(BUILD_DIR)/placed.odb
-$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/scan_chains.odb flow/detail_place.tcl $(STAGE_SCRIPTS)
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/scan_chains.odb flow/detail_place.tcl flow/report_place.tcl $(STAGE_SCRIPTS)
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOG_DIR)/7_detail_place.log
 
 # ------------------------------------------------------------------------------
