@@ -16,7 +16,7 @@ LOG_DIR  := $(BUILD_DIR)/logs
 NETLIST  := $(BUILD_DIR)/synth/$(DESIGN).v
 STAGE_SCRIPTS := flow/common.tcl flow/config.mk $(FUNC_SDC)
 
-.PHONY: all libs synth floorplan scan pdn place check-floorplan test-check-floorplan test-flow-guards tests \
+.PHONY: all libs synth floorplan scan pdn place cts grt route eco final gds check-floorplan test-check-floorplan test-flow-guards tests \
         early place-report function flow-ci ci clean
 
 all: place check-floorplan
@@ -32,7 +32,7 @@ $(LIB_CACHE)/%.lib: $(NLDM)/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-libs: $(SLOW_LIBS)
+libs: $(SLOW_LIBS) $(FAST_LIBS)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -64,6 +64,43 @@ $(BUILD_DIR)/scan_chains.odb: $(BUILD_DIR)/global_place.odb flow/scan_stitch.tcl
 place: $(BUILD_DIR)/placed.odb
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/scan_chains.odb flow/detail_place.tcl flow/report_place.tcl $(STAGE_SCRIPTS)
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOG_DIR)/7_detail_place.log
+
+cts: $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/report_place.tcl $(STAGE_SCRIPTS) $(FAST_LIBS)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/8_cts.log
+
+grt: $(BUILD_DIR)/grt.odb
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/9_global_route.log
+
+route: $(BUILD_DIR)/routed.odb
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/grt.odb flow/detail_route.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/10_detail_route.log
+
+eco: $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb flow/eco.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/11_eco.log
+
+final: $(BUILD_DIR)/final.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb flow/finish.tcl flow/report_place.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/12_finish.log
+
+# GDS streamed by KLayout with the platform's layer map. The macros have no
+# layout, so their cells stay empty.
+KLAYOUT_TECH := $(BUILD_DIR)/klayout.lyt
+CELL_GDS     := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(KLAYOUT_TECH): flow/config.mk
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(BUILD_DIR)
+
+gds: $(BUILD_DIR)/final.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(KLAYOUT_TECH)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/13_gds.log
 
 # ------------------------------------------------------------------------------
 # Checks

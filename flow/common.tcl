@@ -22,6 +22,23 @@ proc read_libraries {} {
   }
 }
 
+# From the clock tree on, hold is repaired at FF while setup stays at SS. The
+# macros have a typical view only, which both corners read.
+proc read_corner_libraries {} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach file $::env(SLOW_LIBS) {
+    read_liberty -corner slow $file
+  }
+  foreach file $::env(FAST_LIBS) {
+    read_liberty -corner fast $file
+  }
+  foreach file $::env(MACRO_LIBS) {
+    read_liberty -corner slow $file
+    read_liberty -corner fast $file
+  }
+}
+
 proc read_physical {} {
   read_lef $::env(TECH_LEF)
   foreach file $::env(CELL_LEFS) {
@@ -56,6 +73,39 @@ proc load_stage {stage} {
 
   # Until the tree is built, clock pins see the slew that the tree must meet
   set_clock_transition 60 [get_clocks clk]
+}
+
+# Stages after the tree: both corners, propagated clock, budgets from the
+# mean arrival at the registers
+proc load_built_stage {stage} {
+  read_corner_libraries
+  read_db $::build_dir/$stage.odb
+  set ::clock_tree_built 1
+  read_constraints
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+}
+
+# The test pins are constant in every mode, so repair would leave their nets
+# unbuffered (test_mode reached 1 ns of slew at the clock gates). They are
+# freed for electrical repair.
+proc repair_design_with_test_pins {} {
+  set pins [get_ports {test_mode test_scan_en}]
+  unset_case_analysis $pins
+  repair_design
+  set_case_analysis 0 $pins
+}
+
+# Hold repair of the functional and the scan shift paths in one pass. The scan
+# enable is freed for it, and its own paths are left out, because every mode
+# holds it constant.
+proc repair_hold_with_shift {{buffer_percent 40}} {
+  unset_case_analysis [get_ports test_scan_en]
+  set_false_path -from [get_ports test_scan_en]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $buffer_percent
+  unset_path_exceptions -from [get_ports test_scan_en]
+  set_case_analysis 0 [get_ports test_scan_en]
 }
 
 proc write_stage {stage} {

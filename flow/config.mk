@@ -31,6 +31,12 @@ SLOW_NAMES  := $(foreach vt,$(VT_TAGS),$(foreach group,$(SLOW_GROUPS),asap7sc7p5
 export SLOW_LIBS := $(addprefix $(LIB_CACHE)/,$(SLOW_NAMES))
 export SLOW_DFF_LIB := $(LIB_CACHE)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
+# Fast corner: FF, for hold repair. SEQ is named 220123 there too.
+FAST_GROUPS := AO_%_FF_nldm_211120 INVBUF_%_FF_nldm_220122 OA_%_FF_nldm_211120 \
+               SIMPLE_%_FF_nldm_211120 SEQ_%_FF_nldm_220123
+FAST_NAMES  := $(foreach vt,$(VT_TAGS),$(foreach group,$(FAST_GROUPS),asap7sc7p5t_$(subst %,$(vt)VT,$(group)).lib))
+export FAST_LIBS := $(addprefix $(LIB_CACHE)/,$(FAST_NAMES))
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -74,3 +80,15 @@ export SETUP_SLACK_MARGIN := 0
 export SCAN_CHAINS      := 16
 export SCAN_NOT_LAST    := u_reset.r1*
 export FUNC_SDC         := constraints/chilaw_mtu_func.sdc constraints/chilaw_mtu.sdc
+
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+# Hold is repaired at FF with a few ps beyond the 8 ps of uncertainty, for the
+# change from estimated to extracted parasitics
+export HOLD_SLACK_MARGIN := 5
+
+# Row fill: decap where it fits, plain fill in the rest
+export FILL_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

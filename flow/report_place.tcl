@@ -2,7 +2,14 @@
 # report_place.tcl  Cells, utilization and slack of the placed design
 # ==============================================================================
 
-# Sourced at the end of a stage, with the design and its constraints loaded
+# Sourced at the end of a stage, with the design and its constraints loaded.
+# The stage may name its reports and its parasitics estimate.
+if {![info exists report_stage]} {
+  set report_stage place
+}
+if {![info exists report_parasitics]} {
+  set report_parasitics {estimate_parasitics -placement}
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -48,15 +55,16 @@ set core_height [expr {double([$core dy]) / $dbu}]
 set core_area   [expr {$core_width * $core_height}]
 
 # ------------------------------------------------------------------------------
-# Timing at the slow corner
+# Timing at the slow corner, hold at the fast one once both are loaded
 # ------------------------------------------------------------------------------
-estimate_parasitics -placement
+{*}$report_parasitics
 set wns [worst_slack -max]
+set hold [worst_slack -min]
 set tns [total_negative_slack -max]
 set violating [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
   -endpoint_path_count 1]]
 
-set report [open $report_dir/place_summary.txt w]
+set report [open $report_dir/${report_stage}_summary.txt w]
 foreach {label format value} [list \
   cells              %10d   [dict get $counts cells] \
   flops              %10d   [dict get $counts flops] \
@@ -75,14 +83,17 @@ foreach {label format value} [list \
   wns_ps             %10.1f [expr {min(0, $wns)}] \
   tns_ps             %10.1f $tns \
   worst_slack_ps     %10.1f $wns \
-  violating_endpoints %9d  $violating] {
+  violating_endpoints %9d  $violating \
+  worst_hold_ps      %10.1f $hold] {
   puts $report [format "%-20s $format" $label $value]
 }
 close $report
-puts [exec cat $report_dir/place_summary.txt]
+puts [exec cat $report_dir/${report_stage}_summary.txt]
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew capacitance fanout} -digits 1 > $report_dir/place_paths.txt
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/${report_stage}_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/${report_stage}_hold_paths.txt
 
 # ------------------------------------------------------------------------------
 # Worst paths by unit
@@ -119,11 +130,11 @@ set ranked {}
 dict for {key value} $units {
   lappend ranked [list $key {*}$value]
 }
-set report [open $report_dir/place_paths_by_unit.txt w]
+set report [open $report_dir/${report_stage}_paths_by_unit.txt w]
 puts $report [format "%-40s %9s %10s  %s" "from -> to" endpoints "worst_ps" "worst path"]
 foreach entry [lsort -real -index 2 $ranked] {
   lassign $entry key count worst from to
   puts $report [format "%-40s %9d %10.1f  %s -> %s" $key $count [sta::time_sta_ui $worst] $from $to]
 }
 close $report
-puts [exec cat $report_dir/place_paths_by_unit.txt]
+puts [exec cat $report_dir/${report_stage}_paths_by_unit.txt]

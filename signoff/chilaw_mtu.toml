@@ -2,7 +2,7 @@
 # chilaw_mtu.toml  Sign-off configuration of the MTU engine block
 # ==============================================================================
 
-include = "signoff/chilaw_mtu.limits.toml"
+include = ["signoff/chilaw_mtu.limits.toml", "signoff/chilaw_mtu_power.toml"]
 design  = "design.json"
 
 [files]
@@ -40,7 +40,7 @@ sdc  = ["constraints/chilaw_mtu_mbist.sdc", "constraints/chilaw_mtu.sdc"]
 
 [[inserted]]
 hold   = { test_scan_en = 0 }
-ports  = ["test_scan_out*"]
+ports  = ["test_scan_in*", "test_scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 

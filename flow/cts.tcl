@@ -1,0 +1,167 @@
+# ==============================================================================
+# cts.tcl  Clock tree, macro clock leaves and timing repair
+# ==============================================================================
+
+source flow/common.tcl
+
+read_corner_libraries
+read_db $build_dir/placed.odb
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(PLACE_DONT_USE)
+source $::env(PLATFORM_DIR)/fastroute.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ------------------------------------------------------------------------------
+
+# The tree builder would give the sixteen macros a tree of their own, clocked
+# well ahead of the registers. They are taken off the clock net here and hung
+# on the register tree once it stands.
+set clock_net [[[$block findBTerm clk] getNet] getName]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  lappend macro_clocks $iterm
+  $iterm disconnect
+}
+puts "Macro clock pins taken off $clock_net: [llength $macro_clocks]"
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# and M5, so M5 gives the estimate.
+set_wire_rc -clock -layer M5
+
+# The tree builder puts the root of its H-tree at the centre of the sinks,
+# which is the core centre here, and takes the west pin to it as a trunk of
+# root buffers. Clusters of up to 20 flops within 40 um keep the leaf nets
+# short enough for 60 ps of slew at SS. Without repeaters every 40 um, the
+# last H-tree level reached the sparse registers beside the session table over
+# 70 um of wire, 45 ps later than the rest.
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -distance_between_buffers 40 \
+  -balance_levels \
+  -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# Macro clock leaves
+# ------------------------------------------------------------------------------
+
+# Leaf buffers of the register tree: clock buffers that drive flop clock pins
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    foreach sink [$net getITerms] {
+      if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+# Each macro gets a buffer of its own beside its clock pin, driven from the
+# same net as the nearest leaf buffer, so that it sees the leaf level's arrival.
+# The clock pin takes 25 fF, which a BUFx4 drives in 83 ps at FF with 43 ps of
+# slew. A BUFx12f puts the macro a little ahead of its registers instead.
+set leaves [leaf_buffers]
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+foreach iterm $macro_clocks {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_buffer_$index]
+  set net [odb::dbNet_create $block clock_macro_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  # Outside the macro edge that carries the pins; legalization finds the row
+  set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
+  set box [$inst getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $halo - [$macro_buffer getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "Macro %-40s on %s, leaf %s at %.1f um" [$inst getName] [$buffer getName] \
+    [$nearest getName] [expr {double($best) / $dbu}]]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Budgets from the built tree
+# ------------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+repair_design_with_test_pins
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+
+# The macros want 50 ps of hold on every input. Scan shift paths are repaired
+# too: test_scan_en is freed so that the SI legs are timed for hold. Its own
+# paths to the SE pins are timed in no mode, since every mode holds it.
+repair_hold_with_shift
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+if {[catch {check_placement -verbose} message]} {
+  fail "check_placement: $message"
+}
+global_connect
+check_supplies
+check_macros
+check_constrained
+
+write_stage cts
+set report_stage cts
+source flow/report_place.tcl
+report_clock_skew > $report_dir/cts_skew.txt
+report_clock_skew -hold >> $report_dir/cts_skew.txt

@@ -1,0 +1,51 @@
+# ==============================================================================
+# eco.tcl  Timing repair on the routed database
+# ==============================================================================
+
+source flow/common.tcl
+
+load_built_stage routed
+set_dont_use $::env(PLACE_DONT_USE)
+source $::env(PLATFORM_DIR)/fastroute.tcl
+
+# The wires of the routed guides give the estimate. Extracted parasitics are
+# left to the final stage, because extraction drops the router's patches.
+estimate_parasitics -global_routing
+set setup_before [worst_slack -max]
+set hold_before  [worst_slack -min]
+puts [format "Before the ECO: worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Fill comes out so that new and resized cells can be legalized. Only the
+# nets whose pins changed are routed again.
+remove_fillers
+global_route -start_incremental
+repair_design_with_test_pins
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_hold_with_shift 10
+detailed_placement
+global_route -end_incremental
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $report_dir/eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+if {[catch {check_placement -verbose} message]} {
+  fail "check_placement: $message"
+}
+check_supplies
+check_macros
+
+estimate_parasitics -global_routing
+puts [format "After the ECO: worst setup %.1f ps, worst hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+write_stage eco
