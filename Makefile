@@ -16,7 +16,8 @@ LOG_DIR  := $(BUILD_DIR)/logs
 NETLIST  := $(BUILD_DIR)/synth/$(DESIGN).v
 STAGE_SCRIPTS := flow/common.tcl flow/config.mk $(FUNC_SDC)
 
-.PHONY: all libs synth floorplan scan pdn place cts grt route eco final gds check-floorplan test-check-floorplan test-flow-guards tests \
+.PHONY: all libs synth floorplan scan pdn place cts grt route eco final gds scan-chains scan-sim fourstate \
+        test-scan-sim test-fourstate own-checks signoff check-floorplan test-check-floorplan test-flow-guards tests \
         early place-report function flow-ci ci clean
 
 all: place check-floorplan
@@ -155,6 +156,59 @@ early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/placed.odb
 
 # ------------------------------------------------------------------------------
+# Scan chains, scan shift and four-state simulation
+# ------------------------------------------------------------------------------
+DFT_DIR     := build/dft
+DFT_DB      ?= $(BUILD_DIR)/final.odb
+DFT_NETLIST := $(DFT_DIR)/$(notdir $(basename $(DFT_DB))).v
+SCAN_CHAINS_FILE := $(BUILD_DIR)/views/$(DESIGN).scan_chains
+
+scan-chains: $(SLOW_LIBS)
+	@mkdir -p $(LOG_DIR)
+	CHECK_DB=$(DFT_DB) SCAN_CHAINS_OUT=$(SCAN_CHAINS_FILE) $(OPENROAD) scripts/write_scan_chains.tcl 2>&1 | tee $(LOG_DIR)/scan_chains.log
+
+$(DFT_NETLIST): $(DFT_DB) tests/scan/write_netlist.tcl
+	CHECK_DB=$(DFT_DB) NETLIST_OUT=$@ $(OPENROAD) tests/scan/write_netlist.tcl
+
+scan-sim: scan-chains $(DFT_NETLIST)
+	tests/scan/scan_sim.sh $(DFT_NETLIST) $(SCAN_CHAINS_FILE) $(DFT_DIR)/scan 2>&1 | tee $(LOG_DIR)/scan_sim.log
+
+fourstate: $(DFT_NETLIST) $(SLOW_LIBS)
+	@mkdir -p $(LOG_DIR)
+	tests/fourstate/fourstate.sh $(DFT_NETLIST) $(DFT_DIR)/fourstate 2>&1 | tee $(LOG_DIR)/fourstate.log
+
+# Planted faults: a cut and a swapped scan input, a cut reset term
+test-scan-sim: scan-chains
+	OPENROAD="$(OPENROAD)" tests/scan/test_scan_sim.sh $(DFT_DB) $(SCAN_CHAINS_FILE) $(DFT_DIR)/test_scan_sim
+
+test-fourstate: $(SLOW_LIBS)
+	OPENROAD="$(OPENROAD)" tests/fourstate/test_fourstate.sh $(DFT_DB) $(DFT_DIR)/test_fourstate
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+SIGNOFF_JOBS ?= 6
+OWN_LOGS     := $(LOG_DIR)/own
+
+# The project's own checks, each against its row in signoff/pending
+own-checks: $(BUILD_DIR)/final.odb
+	@status=0; \
+	scripts/own_check.sh scan_chains $(OWN_LOGS)/scan_chains.log $(MAKE) scan-chains || status=1; \
+	scripts/own_check.sh scan_shift $(OWN_LOGS)/scan_shift.log $(MAKE) scan-sim || status=1; \
+	scripts/own_check.sh four_state $(OWN_LOGS)/four_state.log $(MAKE) fourstate || status=1; \
+	scripts/own_check.sh clock_tree $(OWN_LOGS)/clock_tree.log $(MAKE) clock-tree || status=1; \
+	scripts/own_check.sh targets $(OWN_LOGS)/targets.log $(MAKE) check-targets || status=1; \
+	exit $$status
+
+# Every level from a clean checkout to GDS, the whole sign-off run and the
+# project's own checks. The run's verdict and the checks' misses both fail it.
+signoff: $(BUILD_DIR)/final.gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 place-report: $(BUILD_DIR)/placed.odb
@@ -169,7 +223,7 @@ place-report: $(BUILD_DIR)/placed.odb
 SIGNOFF_FUNCTION_OUT := build/signoff-function
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_FUNCTION_OUT) -j 5
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT) -j 5
 
 # The flow steps each take the whole thread budget, so they run one after
 # another, beside the function checks
@@ -179,4 +233,5 @@ flow-ci:
 ci: function flow-ci
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(BUILD_DIR)/*.odb $(BUILD_DIR)/tests
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(BUILD_DIR)/*.odb $(BUILD_DIR)/tests \
+	  $(BUILD_DIR)/views $(BUILD_DIR)/*.def $(BUILD_DIR)/*.gds $(DFT_DIR)

@@ -2226,6 +2226,54 @@ module chilaw_mtu_tb;
     send_tm(stimulus::ipv4_packet(1000), 30);
     wait_quiet();
 
+    // Packets whose last word holds no whole command: its bytes are ignored
+    for (int length = 1; length < 8; length += 3) begin
+      byte_q partial;
+      partial = {8'h02, 8'h66, 8'h00, 8'h03, 8'h00, 8'h00, 8'h00};
+      partial = slice(partial, 0, length);
+      send_tm(partial, 0, 1'b1);
+      send_tm(stimulus::ipv4_packet(300), 3);
+      packet = {};
+      for (int i = 0; i < 8; i++) begin
+        add_command(packet, OP_SESSION_READ, 16'(i), 32'd0);
+      end
+      partial[0] = OP_CLAMP_WRITE;
+      append(packet, partial);
+      send_tm(packet, 0, 1'b1);
+      send_tm(stimulus::ipv4_packet(300), 3);
+    end
+    packet = {};
+    add_command(packet, OP_SESSION_READ, 16'd3, 32'd0);
+    add_command(packet, OP_CLAMP_READ, 16'd3, 32'd0);
+    send_tm(packet, 0, 1'b1);
+    wait_quiet();
+
+    // Clamp writes while upstream lookups of other entries take four cycles of
+    // every five, so the merged word must wait for a free cycle twice
+    packet = {};
+    for (int i = 40; i < 56; i++) begin
+      add_command(packet, OP_CLAMP_WRITE, 16'(i), {16'd0, clamp_entry(1'b1, 1000 + i)});
+    end
+    send_tm(packet, 0, 1'b1);
+    wait_quiet();
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 50; i++) begin
+        send_mrx(stimulus::pppoe_frame(stimulus::tcp_ipv4_frame(5, 5, no_options, 0, 8'h10, 16'(stimulus::random32())),
+                                       48 + i % 8), (i % 4 == 0) ? 1 : 0);
+      end
+      cycles(10 + round);
+      packet = {};
+      add_command(packet, OP_CLAMP_WRITE, 16'(40 + round % 4), {16'd0, clamp_entry(round < 4, 700 + 10 * round)});
+      add_command(packet, OP_CLAMP_READ, 16'(40 + (round + 1) % 4), 32'd0);
+      send_tm(packet, 0, 1'b1);
+      wait_quiet();
+      for (int i = 40; i < 56; i += (i < 44) ? 1 : 3) begin
+        send_mrx(stimulus::pppoe_frame(stimulus::tcp_ipv4_frame(5, 6, stimulus::mss_options(4, 0, 16'd1460), 0, 8'h02,
+                                                                16'(stimulus::random32())), i), 0);
+      end
+      wait_quiet();
+    end
+
     // Reads and writes of both tables in mid-traffic
     for (int round = 0; round < 30; round++) begin
       int count;
@@ -2407,6 +2455,36 @@ module chilaw_mtu_tb;
         cycles(20 + 5 * round);
         mtx_mode = READY_HIGH;
       end
+      wait_quiet(12000);
+    end
+
+    // Start behind a one-word frame, swept over the gap: the run must wait for the
+    // word in the assembly stages as well as for the buffer
+    for (int round = 0; round < 9; round++) begin
+      byte_q single;
+      int    session;
+      configure_range(0, 4);
+      write_session(5, session_entry(16'h6005, 1500, 1'b0, 1'b1));
+      wait_quiet();
+      case (round % 3)
+        0: begin
+          single  = stimulus::ipv4_packet(stimulus::random_range(20, 42));
+          session = 1;
+        end
+        1: begin
+          single  = stimulus::other_packet(16'h0806, stimulus::random_range(42, 64));
+          session = 2;
+        end
+        default: begin
+          single  = stimulus::ipv4_packet(stimulus::random_range(20, 50));
+          session = 5;
+        end
+      endcase
+      send_tm(single, session);
+      packet = {};
+      add_command(packet, OP_BIST_START, 16'd0, 32'd0);
+      add_command(packet, OP_SESSION_READ, 16'(session), 32'd0);
+      send_tm(packet, 0, 1'b1, round / 3);
       wait_quiet(12000);
     end
 
@@ -2706,9 +2784,56 @@ module chilaw_mtu_tb;
       end
       wait_quiet(20000);
     end
+
+    // Reset while the fragmenter holds the front, then a packet at the first edge
     mtx_mode = READY_HIGH;
+    packet_on_reset();
     read_status();
     wait_quiet();
+  endtask
+
+  // Sessions 12 and 13 fragment at MRU 68 and 300, so the fragmenter stalls the
+  // front for most cycles of a long packet. The reset is swept over those cycles.
+  task automatic packet_on_reset();
+    write_session(12, session_entry(16'h600c, 68, 1'b1, 1'b1));
+    write_session(13, session_entry(16'h600d, 300, 1'b1, 1'b1));
+    wait_quiet();
+    for (int round = 0; round < 20; round++) begin
+      tm_item long_packet;
+      tm_item first_access;
+      send_tm(stimulus::ipv4_packet(stimulus::random_range(1400, 3000)), 12 + round % 2);
+      long_packet = tm_queue[$];
+      send_tm(stimulus::ipv4_packet(600), 13);
+      while (long_packet.word_edges.size() < 3 + round) begin
+        @(negedge clk);
+      end
+      repeat (round % 3) @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      repeat (4) @(posedge clk);
+      reset_abandon_tm = 1'b1;
+      tm_queue.delete();
+      case (round % 4)
+        0: send_tm(stimulus::ipv4_packet(stimulus::random_range(200, 700)), 12);
+        1: send_tm(stimulus::ipv4_packet(stimulus::random_range(100, 300)), 13);
+        2: send_tm(stimulus::ipv4_packet(stimulus::random_range(20, 40)), 13);
+        default: send_tm(stimulus::ipv4_packet(stimulus::random_range(301, 1500)), 13);
+      endcase
+      first_access = tm_queue[0];
+      send_tm(stimulus::ipv4_packet(stimulus::random_range(69, 300)), 12);
+      #(period_ns * 0.4);
+      rst_n = 1'b1;
+      while (!monitors_on) begin
+        @(negedge clk);
+      end
+      if (long_packet.word_edges.size() == word_count(long_packet.data.size())) begin
+        fail("bench error: the long packet was accepted whole before the reset");
+      end
+      if (first_access.word_edges.size() == 0 || first_access.word_edges[0] != reset_release_edge) begin
+        fail("data packet not accepted in the first cycle after reset");
+      end
+      wait_quiet(20000);
+    end
   endtask
 
   task automatic test_workload();
