@@ -71,7 +71,9 @@ FCS and no VLAN tag. Unused bytes of a last word are don't-care on inputs, and a
 
 A sender may insert idle cycles (valid low) between and inside packets. A sender holds its word, sideband
 and data stable while valid is high and ready is low. ``tm_ready`` and ``mtx_valid`` are driven from
-registers.
+registers. From the fourth rising edge of reset on, the valid, ready, ``sop`` and ``eop`` outputs of the
+block are never unknown, whether or not a word is offered, and ``cls_sop`` and ``cls_eop`` are low in idle
+cycles. Data, ``empty`` and tag outputs are defined only while their valid is high.
 
 The MAC receive side does not wait for ``mrx_ready``. The classifier must hold ``cls_ready`` high. A
 ``cls_*`` word presented while ``cls_ready`` is low is lost and counted in the upstream drop counter

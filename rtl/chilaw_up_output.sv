@@ -131,17 +131,21 @@ module chilaw_up_output
   // ---------------------------------------------------------------------------
   // Output registers
   // ---------------------------------------------------------------------------
+  // The sideband bits are reset and qualified by out_valid, because the
+  // realigner's copies hold their power-up value until the first frame.
   always_ff @(posedge clk) begin
     if (rst) begin
       cls_valid <= 1'b0;
+      cls_sop   <= 1'b0;
+      cls_eop   <= 1'b0;
     end else begin
       cls_valid <= ~port_block & (out_valid | insert);
+      cls_sop   <= insert | (out_valid & out_sop);
+      cls_eop   <= insert | (out_valid & out_eop);
     end
   end
 
   always_ff @(posedge clk) begin
-    cls_sop   <= insert | out_sop;
-    cls_eop   <= insert | out_eop;
     cls_empty <= insert ? 6'd56 : out_empty;
     cls_tag   <= insert ? CLS_TAG_RESPONSE : frame_tag;
   end
