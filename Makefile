@@ -17,7 +17,8 @@ NETLIST  := $(BUILD_DIR)/synth/$(DESIGN).v
 STAGE_SCRIPTS := flow/common.tcl flow/config.mk $(FUNC_SDC)
 
 .PHONY: all libs synth floorplan scan pdn place cts grt route eco final gds scan-chains scan-sim fourstate \
-        test-scan-sim test-fourstate own-checks signoff check-floorplan test-check-floorplan test-flow-guards tests \
+ test-scan-sim test-fourstate clock-tree check-targets test-clock-tree test-check-targets \
+        own-checks own-tests signoff check-floorplan test-check-floorplan test-flow-guards tests \
         early place-report function flow-ci ci clean
 
 all: place check-floorplan
@@ -185,6 +186,58 @@ test-fourstate: $(SLOW_LIBS)
 	OPENROAD="$(OPENROAD)" tests/fourstate/test_fourstate.sh $(DFT_DB) $(DFT_DIR)/test_fourstate
 
 # ------------------------------------------------------------------------------
+# Clock tree and targets of the final layout
+# ------------------------------------------------------------------------------
+clock-tree: $(BUILD_DIR)/final.odb
+	$(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(LOG_DIR)/clock_tree.log
+
+check-targets: $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan.odb
+	$(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(LOG_DIR)/check_targets.log
+
+# The clock tree check must fail on each planted fault, naming its miss. The
+# copies take estimated parasitics, except bare_net, which brings its SPEF.
+CLOCK_FAULTS := weak_leaf crowded_leaf open_clock bare_net
+
+test-clock-tree: $(BUILD_DIR)/final.odb
+	@for fault in $(CLOCK_FAULTS); do \
+	  FAULT=$$fault $(OPENROAD) tests/clock_faults.tcl > $(LOG_DIR)/fault_$$fault.log 2>&1 || exit 1; \
+	  miss=$$(sed -n 's/^Expected miss: //p' $(LOG_DIR)/fault_$$fault.log); \
+	  report=$(BUILD_DIR)/tests/$$fault/clock_tree_func_slow.txt; \
+	  if CHECK_PENDING=/dev/null CHECK_DB=$(BUILD_DIR)/tests/$$fault.odb CHECK_SPEF=$(BUILD_DIR)/tests/$$fault.spef \
+	      CLOCK_TREE_ESTIMATE=1 CLOCK_TREE_REPORTS=$(BUILD_DIR)/tests/$$fault CLOCK_TREE_MODE=func CLOCK_TREE_CORNER=slow \
+	      $(OPENROAD) scripts/clock_tree_report.tcl > $(LOG_DIR)/check_$$fault.log 2>&1; then \
+	    echo "FAIL $$fault: the clock tree check passed"; \
+	    exit 1; \
+	  fi; \
+	  if ! grep -sqF "FAIL $$miss" $(LOG_DIR)/check_$$fault.log $$report; then \
+	    echo "FAIL $$fault: the clock tree check did not report $$miss"; \
+	    exit 1; \
+	  fi; \
+	  echo "PASS $$fault: caught as $$(grep -h -m1 -F "FAIL $$miss" $$report)"; \
+	done
+
+# The target check must fail on each planted fault, with the miss that names it
+TARGET_FAULTS := signal_on_m8:signal_layers slvt_heavy:slvt_pct
+
+test-check-targets: $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan.odb
+	@for entry in $(TARGET_FAULTS); do \
+	  fault=$${entry%%:*}; \
+	  miss=$${entry#*:}; \
+	  FAULT=$$fault $(OPENROAD) tests/target_faults.tcl > $(LOG_DIR)/fault_$$fault.log 2>&1 || exit 1; \
+	  if CHECK_PENDING=/dev/null CHECK_DB=$(BUILD_DIR)/tests/$$fault.odb $(OPENROAD) scripts/check_targets.tcl \
+	      > $(LOG_DIR)/check_$$fault.log 2>&1; then \
+	    echo "FAIL $$fault: the target check passed"; \
+	    exit 1; \
+	  fi; \
+	  if ! grep -q "^FAIL $$miss " $(LOG_DIR)/check_$$fault.log; then \
+	    echo "FAIL $$fault: the target check did not report $$miss"; \
+	    exit 1; \
+	  fi; \
+	  grep "^FAIL $$miss " $(LOG_DIR)/check_$$fault.log; \
+	  echo "PASS $$fault: caught as $$miss"; \
+	done
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 SIGNOFF_JOBS ?= 6
@@ -206,7 +259,12 @@ signoff: $(BUILD_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-tests || status=1; \
 	exit $$status
+
+# The own checks' planted faults, on copies of the final layout
+own-tests: $(BUILD_DIR)/final.odb
+	$(MAKE) test-scan-sim test-fourstate test-clock-tree test-check-targets
 
 # ------------------------------------------------------------------------------
 # Reports
