@@ -19,6 +19,13 @@ puts [format "Before the ECO: worst setup %.1f ps, worst hold %.1f ps" $setup_be
 # Repair
 # ------------------------------------------------------------------------------
 
+# A database that meets both checks passes through unchanged
+if {$setup_before >= 0 && $hold_before >= 0} {
+  puts "No violation: the routed database passes unchanged"
+  write_stage eco
+  exit 0
+}
+
 # Fill comes out so that new and resized cells can be legalized. Only the
 # nets whose pins changed are routed again.
 remove_fillers

@@ -28,9 +28,20 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design_with_test_pins
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_setup.rpt
+estimate_parasitics -global_routing
+
+# Hold repair on the routed estimate ran over 20 minutes without finishing its
+# first pass, inside the incremental router and outside it. It runs on the
+# placement estimate, as in the clock tree stage, and the whole design is
+# routed again afterwards.
+estimate_parasitics -placement
 repair_hold_with_shift 40
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $report_dir/grt_congestion_final.rpt
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------------------
