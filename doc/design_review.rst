@@ -85,7 +85,8 @@ traffic, test or sign-off fails, and minor otherwise. The findings are restated 
      - major
      - Each bump is given as the points of its pad footprint on the M9 straps, and the M8 and M9 straps are
        closer over the buffer.
-     - Sign-off IR drop run
+     - ``scripts/power_sources.tcl`` writes the pad footprint points (25 VDD and 24 VSS bumps). The sign-off IR
+       drop run on the final layout has not been made yet.
    * - 10
      - A 1,600-byte frame of Ethertype 0x8847 has no IP length in its first word and left as malformed PPPoE.
      - major
@@ -130,18 +131,23 @@ traffic, test or sign-off fails, and minor otherwise. The findings are restated 
      - minor
      - Case analysis is set on ports only, ``mbist`` runs at 833 ps, and the chip enables are held low around
        each change of the select.
-     - Sign-off timing of both multiplexer legs in ``func`` and ``mbist``
+     - Sign-off timing of both multiplexer legs in ``func`` and ``mbist``. The placed and clock-tree runs (runs
+       3, 5 and 6) time both legs in ``func``. Sign-off timing has not been run yet.
    * - 17
      - Delay line stages gated on valid got no clock during reset while the MAC was idle.
      - minor
      - The internal reset is ORed into every clock gate enable.
-     - ``reset``, and the four-state simulation after reset
+     - ``reset``, and the four-state simulation after reset (``make fourstate``). The gated stages came out
+       known. The simulation found ``cls_sop`` and ``cls_eop`` unknown for another reason, fixed before RTL
+       freeze (run 6).
    * - 18
      - A 25 fF macro clock pin on a shared leaf raised slow-corner slew past 60 ps and cost the port
        registers skew.
      - minor
      - Each macro hangs on a leaf buffer of its own.
-     - Clock slew measurement on the final layout
+     - Clock slew measurement (``make clock-tree``). On the clock tree of run 5 the macro clock pins read 28 ps,
+       but 97 other pins of the tree were over 60 ps at SS, among them the parents of the macro leaves (run 5).
+       Open.
    * - 19
      - The cell budget left out macro input hold cells, scan shift hold cells and the clock tree.
      - minor

@@ -7,8 +7,8 @@ Chilaw-MTU specification
 
 Chilaw-MTU is the PPPoE session MTU adaptation engine of one 400GbE subscriber port in a broadband network
 gateway ASIC. The chip carries twelve instances, one per port, and each instance serves 4,096 sessions. The block
-``chilaw_mtu`` is one flat ASAP7 block at 1.2 GHz with about 51,600 standard cells and 16 SRAM macros, and it is
-signed off as a single level.
+``chilaw_mtu`` is one flat ASAP7 block at 1.2 GHz with 16 SRAM macros, signed off as a single level. It was
+planned at about 51,600 standard cells, and its frozen netlist has 118,585 (section 10).
 
 The downstream path takes packets from the traffic manager, looks up the session entry, inserts the PPPoE and PPP
 header, fragments oversized IPv4 packets and writes the frames into an elastic buffer ahead of the MAC. The
@@ -249,8 +249,19 @@ ends on the first stage of the reset synchronizer.
 -----------
 
 The core is a rectangle of 1.3 to 1 with its long edges north and south. Its area is the standard cell area,
-counted with the scan flops that replace the synthesized flops, plus the macro area, divided by 0.52. This gives
-a core of about 252 um by 194 um (section 8.2). The first synthesis fixes the figure.
+counted with the scan flops that replace the synthesized flops, plus the macro area, divided by 0.52. The plan
+gave a core of about 252 um by 194 um (section 8.2). The frozen netlist (section 10) fixes the outline below, with
+a margin of 2.16 um between core and die on each side.
+
+=========  ==============  ==============  ===========
+Outline    Width (um)      Height (um)     Area (um2)
+=========  ==============  ==============  ===========
+Core       284.26          220.32          62,627
+Die        288.58          224.64          64,827
+=========  ==============  ==============  ===========
+
+The frozen netlist has 17,909 um2 of standard cells with the scan flops and 14,651 um2 of macros, so the core
+starts at 51.99% utilization.
 
 7.2 Macro placement
 -------------------
@@ -505,5 +516,8 @@ with 2,084 macro pins on its walls.
 10 RTL freeze
 =============
 
-RTL freeze is not yet declared. At freeze the outline joins the locked sign-off limits, and coverage joins the
+The RTL is frozen at commit eb01028. Later RTL changes need a reason from a report, a review or a failing test.
+The frozen RTL synthesizes to 118,585 cells (8,374 of them buffers) with 27,865 flops, and gives the outline of
+section 7.1. The last change before freeze reset ``cls_sop`` and ``cls_eop`` and held them low in idle cycles,
+after the four-state simulation found them unknown after reset. Coverage of lines and branches is part of the
 checks run on every landing.

@@ -6,10 +6,10 @@ Chilaw-MTU runs
 ===========
 
 The table lists every run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
-and 25 ps of uncertainty, in the ``func`` mode, from the placement's own estimate of the parasitics with an
-ideal clock. Overflow is that of a trial global route of the placed design. Hold and DRC need a clock tree and
-routing, which no run has reached yet. The cell count of a placed run includes the buffers of repair and
-excludes the taps.
+and 25 ps of uncertainty, in the ``func`` mode, from the stage's own estimate of the parasitics, with an ideal
+clock before the clock tree and a propagated one after it. Hold is the worst hold slack at FF with 8 ps of
+uncertainty, after the stage's repair. Overflow is that of a global route of the stage's database. The cell
+count includes the buffers of repair and excludes the taps.
 
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Overflow  DRC    Cells      Area um2
@@ -20,6 +20,9 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
                  placement
 3    2e6fd5c     detailed         24              0        0        n/a     0         n/a    115,668    18,028
                  placement
+5    19847da     clock tree       24              0        0        -42.6   0         n/a    130,757    19,354
+6    eb01028     detailed         24              0        0        n/a     n/a       n/a    116,006    18,064
+                 placement
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.
@@ -28,3 +31,5 @@ The area is the placed standard-cell area without taps and macros. The records f
 * Run 2: ``r02_first_placement.rst``
 * Run 3: ``r03_window_24.rst``
 * Run 4 (bench and mutants, no layout): ``r04_bench_mutants.rst``
+* Run 5: ``r05_clock_tree.rst``
+* Run 6: ``r06_frozen_rtl.rst``

@@ -57,5 +57,29 @@ Attempt      WNS ps    Hold ps   Hold buffers    Macro clock    Cells
 Register clock pins arrive between 342 and 421 ps at SS, 90% of them between 376 and 405 ps. After the third
 attempt 1,122 hold misses remain: 1,055 input ports to their capture registers (worst -19.2 ps), 16 scan inputs
 to the first flop of a chain (-45.0 ps), 17 other scan legs, 26 macro data inputs and 8 others. They are left to
-repair at global route and in the ECO stage. The clock slew at every tree pin was not measured on this database.
-The macro leaves should be driven from nets near the macros, which is the next change to the stage.
+repair at global route and in the ECO stage.
+
+Clock tree measurement
+======================
+
+``scripts/clock_tree_report.tcl`` read the clock tree of this run (BUFx12f macro leaves) with estimated
+parasitics, one session per mode and corner. The three modes gave the same figures.
+
+======  ===============  ==========  ============================  ========  ===========  ============
+Corner  Pins over 60 ps  Worst slew  Register latency min/mean/max  Skew      Port skew    Macro offset
+======  ===============  ==========  ============================  ========  ===========  ============
+SS      97               137.9 ps    332.5 / 382.0 / 438.4 ps       105.9 ps  44.6 ps      39.8 ps
+FF      74               143.3 ps    208.7 / 241.5 / 296.2 ps       87.5 ps   43.7 ps      42.7 ps
+======  ===============  ==========  ============================  ========  ===========  ============
+
+The slew is lost on branch nets of the last H-tree levels that reach the registers and macro leaves beside the
+session columns (``clknet_7_11__leaf_clk_regs`` runs from x = 92.6 um to loads at x = 21 to 30 um, and
+``clock_macro_buffer_10/A`` reads 137.9 ps), on the trunk (63.1 ps at the clock pin, whose outside driver
+reaches the first tree buffer over 89 um), and at the clock inputs of three clock gates (60.3 to 67.1 ps).
+OpenSTA's own slew report checks the clock pins only against Liberty's 320 ps, so neither repair nor the flow's
+reports see these misses. The macro clock pins themselves read 28.1 ps, against 63.8 to 65.4 ps with BUFx4.
+
+A trial with a buffer beside the clock pin and ``repair_clock_nets -max_wire_length 35`` after the tree added
+153 repeaters in 69 nets, and worsened the slack before repair from -35.5 to -70.3 ps (setup) and from -106.5 to
+-154.0 ps (hold). It was stopped before its slew was measured, and is not in the flow. The tree has to be built
+to the slew limit at SS by the tree builder itself, which is the next change to the stage.
