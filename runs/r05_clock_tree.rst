@@ -83,3 +83,20 @@ A trial with a buffer beside the clock pin and ``repair_clock_nets -max_wire_len
 153 repeaters in 69 nets, and worsened the slack before repair from -35.5 to -70.3 ps (setup) and from -106.5 to
 -154.0 ps (hold). It was stopped before its slew was measured, and is not in the flow. The tree has to be built
 to the slew limit at SS by the tree builder itself, which is the next change to the stage.
+
+Global route of this database
+=============================
+
+The global route stage ran on this database and was stopped during hold repair. Routing found no overflow, and
+setup repair on the routed estimate ended at +0.06 ps. Hold repair on the routed estimate did not finish its
+first pass in over 20 minutes, inside the incremental router and outside it, so the stage now repairs hold on
+the placement estimate and routes the design again.
+
+::
+
+    Total          7849326       1632650           20.80%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1177897 um
+    worst slack max -73.13
+    worst slack min -33.69
+    final |       0 |     108 |        1 |      0 |     3 |    +0.0% |    0.057 | ...
+    [INFO RSZ-0046] Found 2151 endpoints with hold violations.
