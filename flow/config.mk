@@ -85,6 +85,9 @@ export FUNC_SDC         := constraints/chilaw_mtu_func.sdc constraints/chilaw_mt
 # Clock tree and routing
 # ------------------------------------------------------------------------------
 
+# Detailed routing takes every core but one; the other stages keep THREADS
+export ROUTE_THREADS := 14
+
 # Hold is repaired at FF with a few ps beyond the 8 ps of uncertainty, for the
 # change from estimated to extracted parasitics
 export HOLD_SLACK_MARGIN := 5

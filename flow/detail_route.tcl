@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
+set_thread_count $::env(ROUTE_THREADS)
 
 load_built_stage grt
 source $::env(PLATFORM_DIR)/fastroute.tcl

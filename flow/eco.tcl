@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
+set_thread_count $::env(ROUTE_THREADS)
 
 load_built_stage routed
 set_dont_use $::env(PLACE_DONT_USE)

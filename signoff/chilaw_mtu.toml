@@ -5,6 +5,9 @@
 include = ["signoff/chilaw_mtu.limits.toml", "signoff/chilaw_mtu_power.toml"]
 design  = "design.json"
 
+# About 130,000 cells flat: every tool gets four times its usual time-out
+patience = 4
+
 [files]
 synth = "build/chilaw_mtu/synth/chilaw_mtu.v"
 odb   = "build/chilaw_mtu/final.odb"
