@@ -12,8 +12,6 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 # Routing
 # ------------------------------------------------------------------------------
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter 64 \
   -save_guide_updates \

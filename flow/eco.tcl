@@ -37,8 +37,6 @@ repair_hold_with_shift 10
 detailed_placement
 global_route -end_incremental
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $report_dir/eco_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
