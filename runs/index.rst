@@ -23,6 +23,8 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
 5    19847da     clock tree       24              0        0        -42.6   0         n/a    130,757    19,354
 6    eb01028     detailed         24              0        0        n/a     n/a       n/a    116,006    18,064
                  placement
+7    65e7ba0     clock tree       24              0        0        -33.6   n/a       n/a    130,740    19,367
+7    65e7ba0     global route     24              -13.6    -75.2    -6.3    0         n/a    131,058    19,392
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.
@@ -33,3 +35,4 @@ The area is the placed standard-cell area without taps and macros. The records f
 * Run 4 (bench and mutants, no layout): ``r04_bench_mutants.rst``
 * Run 5: ``r05_clock_tree.rst``
 * Run 6: ``r06_frozen_rtl.rst``
+* Run 7: ``r07_frozen_layout.rst``
