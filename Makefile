@@ -19,7 +19,7 @@ STAGE_SCRIPTS := flow/common.tcl flow/config.mk $(FUNC_SDC)
 .PHONY: all libs synth floorplan scan pdn place cts grt route eco final gds scan-chains scan-sim fourstate \
  test-scan-sim test-fourstate clock-tree check-targets test-clock-tree test-check-targets \
         own-checks own-tests signoff check-floorplan test-check-floorplan test-flow-guards tests \
-        early place-report function flow-ci ci clean
+        early place-report layout-image function flow-ci ci clean
 
 all: place check-floorplan
 
@@ -271,8 +271,13 @@ own-tests: $(BUILD_DIR)/final.odb
 # ------------------------------------------------------------------------------
 place-report: $(BUILD_DIR)/placed.odb
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOG_DIR)/8_congestion.log
-	$(OPENROAD) flow/layout_image.tcl > $(LOG_DIR)/8_layout_image.log 2>&1
-	$(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/reports/layout_boxes.txt $(BUILD_DIR)/reports/placed.png
+
+# The layout picture of a stage database: make layout-image IMAGE_STAGE=grt
+IMAGE_STAGE ?= placed
+
+layout-image: $(BUILD_DIR)/$(IMAGE_STAGE).odb
+	IMAGE_STAGE=$(IMAGE_STAGE) $(OPENROAD) flow/layout_image.tcl > $(LOG_DIR)/layout_image.log 2>&1
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/reports/layout_boxes.txt $(BUILD_DIR)/reports/$(IMAGE_STAGE).png
 
 # ------------------------------------------------------------------------------
 # Continuous integration

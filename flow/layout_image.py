@@ -1,5 +1,5 @@
 # ==============================================================================
-# layout_image.py  Draw the placed layout as a small PNG
+# layout_image.py  Draw a stage's layout as a small PNG
 # ==============================================================================
 
 import sys
@@ -15,6 +15,7 @@ COLORS = {
     "session": 0xd9822b,
     "clamp": 0x8a5ab0,
     "buffer": 0x3c9a5f,
+    "clock": 0xd4145a,
     "pin_tm": 0xc0392b,
     "pin_cls": 0xe67e22,
     "pin_mtx": 0x16a085,

@@ -2,11 +2,13 @@
 # layout_image.tcl  Outline, macros, cells and pins for the layout picture
 # ==============================================================================
 
-# Writes one box a line (kind, corners in um) for flow/layout_image.py
+# Writes one box a line (kind, corners in um) for flow/layout_image.py.
+# IMAGE_STAGE names the stage database (default placed).
 
 source flow/common.tcl
 
-read_db $build_dir/placed.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "placed"}]
+read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
 
 proc line {channel kind box} {
@@ -23,8 +25,13 @@ foreach inst [$block getInsts] {
   switch -glob -- $master {
     fakeram*  { set kind [lindex [split $name _] 1] }
     TAPCELL*  { set kind tap }
+    FILLER*   { continue }
+    DECAP*    { continue }
     SDFH*     { set kind flop }
     default   { set kind cell }
+  }
+  if {$kind eq "cell" && [regexp {^(clkbuf|clkload|clock_|delaybuf)} $name]} {
+    set kind clock
   }
   line $channel $kind [$inst getBBox]
 }
