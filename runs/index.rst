@@ -36,3 +36,4 @@ The area is the placed standard-cell area without taps and macros. The records f
 * Run 5: ``r05_clock_tree.rst``
 * Run 6: ``r06_frozen_rtl.rst``
 * Run 7: ``r07_frozen_layout.rst``
+* Run 8 (bench, coverage and mutants on the frozen RTL, and the CI flow): ``r08_function_checks.rst``

@@ -23,17 +23,17 @@ logic and gate simulation have not been judged yet. The clock tree misses the 60
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in runs/index.rst. Bench, coverage and mutant figures
-come from `signoff run signoff/chilaw_mtu.toml --only design,bench,coverage` on the frozen RTL and `--only
-mutants` on the same bench one commit earlier (runs 6 and 4). Layout figures are from the stages' own reports.
+come from `signoff run signoff/chilaw_mtu.toml --only lock,design,bench,coverage,mutants` in `.ci/run` on a
+fresh clone of commit 3bbf1e0, with the frozen RTL (run 8). Layout figures are from the stages' own reports.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Downstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | bench `+test=workload`, run 6 |
-| Upstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | bench `+test=workload`, run 6 |
-| Upstream latency, TCP header word to first word out | at most 16 cycles | 16 | bench, run 6 |
-| Memory BIST, start to done | at most 6,000 cycles | 2,709 (command), 2,583 (pin) | bench, run 6 |
-| Coverage, lines and branches | 90% | 100% and 100% | run 6 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 4 bench, with the scenarios of run 6 |
+| Downstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | bench `+test=workload`, run 8 |
+| Upstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | bench `+test=workload`, run 8 |
+| Upstream latency, TCP header word to first word out | at most 16 cycles | 16 | bench, run 8 |
+| Memory BIST, start to done | at most 6,000 cycles | 2,709 (command), 2,583 (pin) | bench, run 8 |
+| Coverage, lines and branches | 90% | 100% and 100% | run 8 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | run 8 |
 | Setup at SS, 833 ps | WNS 0 | -13.6 ps (13 endpoints), global route estimate | run 7 |
 | Hold at SS and FF | 0 | -6.3 ps at FF, global route estimate | run 7 |
 | Clock slew at every clock-tree pin | at most 60 ps | 116.4 ps, 80 pins over, SS, placement estimate | run 7 |
