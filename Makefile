@@ -19,7 +19,7 @@ STAGE_SCRIPTS := flow/common.tcl flow/config.mk $(FUNC_SDC)
 .PHONY: all libs synth floorplan scan pdn place cts grt route eco final gds scan-chains scan-sim fourstate \
  test-scan-sim test-fourstate clock-tree check-targets test-clock-tree test-check-targets \
         own-checks own-tests signoff check-floorplan test-check-floorplan test-flow-guards tests \
-        early place-report layout-image function flow-ci ci clean
+        early place-report route-report layout-image function flow-ci ci clean
 
 all: place check-floorplan
 
@@ -271,6 +271,9 @@ own-tests: $(BUILD_DIR)/final.odb
 # ------------------------------------------------------------------------------
 place-report: $(BUILD_DIR)/placed.odb
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOG_DIR)/8_congestion.log
+
+route-report: $(BUILD_DIR)/routed.odb
+	$(OPENROAD) flow/report_route.tcl 2>&1 | tee $(LOG_DIR)/10_route_report.log
 
 # The layout picture of a stage database: make layout-image IMAGE_STAGE=grt
 IMAGE_STAGE ?= placed

@@ -85,13 +85,15 @@ export FUNC_SDC         := constraints/chilaw_mtu_func.sdc constraints/chilaw_mt
 # Clock tree and routing
 # ------------------------------------------------------------------------------
 
-# Detailed routing takes every core but one; the other stages keep THREADS
-export ROUTE_THREADS := 14
+# Detailed routing of run 7 took 47.8 GB at its peak on 14 threads, on a
+# 48 GB machine. It runs on 8, as the other stages do.
+export ROUTE_THREADS := 8
 
 # Hold is repaired at FF with a few ps beyond the 8 ps of uncertainty, for the
 # change from estimated to extracted parasitics
 export HOLD_SLACK_MARGIN := 5
 
-# Row fill: decap where it fits, plain fill in the rest
-export FILL_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Row fill: decap where it fits, plain fill in the rest. Each gap takes fill of
+# its neighbours' threshold voltage, so every flavour is listed (DPL-0050).
+FILL_NAMES := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS := $(foreach vt,$(VT_TAGS),$(foreach name,$(FILL_NAMES),$(name)_ASAP7_75t_$(vt)))

@@ -1,5 +1,5 @@
 # ==============================================================================
-# detail_route.tcl  Detailed routing, antenna check and row fill
+# detail_route.tcl  Detailed routing and antenna check
 # ==============================================================================
 
 source flow/common.tcl
@@ -21,17 +21,6 @@ detailed_route \
 # It stays in the flow to show that it was run.
 check_antennas -report_file $report_dir/route_antennas.rpt
 
-# ------------------------------------------------------------------------------
-# Row fill
-# ------------------------------------------------------------------------------
-
-# Every row gap is filled so that wells and rails run unbroken between taps
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_supplies
-
-if {[catch {check_placement -verbose} message]} {
-  fail "check_placement: $message"
-}
-
+# The routed database is written before anything else can stop the stage.
+# Row fill follows the ECO stage, which may still move cells.
 write_stage routed

@@ -20,26 +20,26 @@ puts [format "Before the ECO: worst setup %.1f ps, worst hold %.1f ps" $setup_be
 # Repair
 # ------------------------------------------------------------------------------
 
-# A database that meets both checks passes through unchanged
-if {$setup_before >= 0 && $hold_before >= 0} {
-  puts "No violation: the routed database passes unchanged"
-  write_stage eco
-  exit 0
+# A database that meets both checks is only filled. Otherwise the repair
+# touches only the nets whose pins changed, which are routed again.
+if {$setup_before < 0 || $hold_before < 0} {
+  global_route -start_incremental
+  repair_design_with_test_pins
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_hold_with_shift 10
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -output_drc $report_dir/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
 }
 
-# Fill comes out so that new and resized cells can be legalized. Only the
-# nets whose pins changed are routed again.
-remove_fillers
-global_route -start_incremental
-repair_design_with_test_pins
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_hold_with_shift 10
-detailed_placement
-global_route -end_incremental
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+# ------------------------------------------------------------------------------
+# Row fill
+# ------------------------------------------------------------------------------
+
+# Every row gap is filled so that wells and rails run unbroken between taps
 filler_placement $::env(FILL_CELLS)
 global_connect
 
