@@ -8,8 +8,9 @@ Chilaw-MTU runs
 The table lists every run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
 and 25 ps of uncertainty, in the ``func`` mode, from the stage's own estimate of the parasitics, with an ideal
 clock before the clock tree and a propagated one after it. Hold is the worst hold slack at FF with 8 ps of
-uncertainty, after the stage's repair. Overflow is that of a global route of the stage's database. The cell
-count includes the buffers of repair and excludes the taps.
+uncertainty, after the stage's repair. Overflow is that of a global route of the stage's database. DRC is the
+router's marker count after its last iteration. The cell count includes the buffers of repair and excludes the
+taps.
 
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Overflow  DRC    Cells      Area um2
@@ -25,6 +26,8 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
                  placement
 7    65e7ba0     clock tree       24              0        0        -33.6   n/a       n/a    130,740    19,367
 7    65e7ba0     global route     24              -13.6    -75.2    -6.3    0         n/a    131,058    19,392
+7    895fde8     detailed route   24              n/a      n/a      n/a     n/a       0      n/a        n/a
+                 (lost at fill)
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.

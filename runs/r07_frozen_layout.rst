@@ -68,3 +68,39 @@ register (-13.6 ps), inside the downstream capture window (-7.1 ps) and in the b
 
 The first start of detailed routing stopped at once, because the router no longer takes its layers as options
 (DRT-0509). The stage takes them from the platform's routing layer settings since commit 895fde8.
+
+Detailed route
+==============
+
+The router ran on 14 threads and reached zero markers in six iterations, in 1 h 44 min, with a peak of 47.8 GB
+on the 48 GB machine (a 16 GB swap file was added during the run). The antenna check found nothing, since the
+technology has no antenna rules.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 42105.
+    [INFO DRT-0199]   Number of violations = 5633.
+    [INFO DRT-0199]   Number of violations = 4007.
+    [INFO DRT-0199]   Number of violations = 190.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 21:11:35, elapsed time = 01:43:55, memory = 43323.71 (MB), peak = 47790.15 (MB)
+    Total wire length = 972707 um.
+    Total number of vias = 1361186.
+    [ERROR DPL-0050] No fillers found for RVTN.
+
+Row fill then stopped the stage before the database was written, because only LVT fill cells were offered and
+the rows hold RVT and SLVT cells as well. The routed database was lost. Since commit 08d3581 the stage writes
+the routed database right after routing, and the ECO stage fills the rows with fill and decap of all three
+flavours after its last cell move. That fill placed 185,253 cells on the global route database without a
+placement error. Routing also moves to 8 threads to stay clear of the memory limit.
+
+=====================  =========  ========  ========  ========  ========  ========
+Iteration              0          1         2         3         4         5
+=====================  =========  ========  ========  ========  ========  ========
+Router markers         42,105     5,633     4,007     190       3         0
+=====================  =========  ========  ========  ========  ========  ========
+
+Wire length by layer was 177,297 um on M2, 414,659 on M3, 183,746 on M4, 137,557 on M5, 41,049 on M6 and
+18,396 on M7, with none on M8 and M9. Slack, the ECO stage, the final views, the GDS and the sign-off run have
+not been reached on this netlist.

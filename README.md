@@ -16,9 +16,11 @@ pins on the north and south edges.
 
 **Status: not signed off.** The RTL is frozen at commit eb01028 (specification, section 10). The frozen netlist
 gives a core of 284.26 x 220.32 um and a die of 288.58 x 224.64 um (64,827 um2) at the 52% starting utilization
-(run 6). Its layout has a clock tree and a global route without overflow (run 7). Detailed routing, the ECO
-stage, the final views, the GDS and the whole sign-off run have not finished on it, so timing, layout, decks,
-logic and gate simulation have not been judged yet. The clock tree misses the 60 ps slew limit at 80 pins.
+(run 6). Its layout has a clock tree and a global route without overflow, and detailed routing reached zero
+router markers (972,707 um of wire), but that database was lost when row fill stopped the stage (run 7). The
+stage now writes the routed database first. The ECO stage, the final views, the GDS and the whole sign-off run
+have not been reached, so timing, layout, decks, logic and gate simulation have not been judged yet. The clock
+tree misses the 60 ps slew limit at 80 pins.
 
 ## Targets and results
 
@@ -44,6 +46,7 @@ fresh clone of commit 3bbf1e0, with the frozen RTL (run 8). Layout figures are f
 | Outline | 1.3:1, long edges north and south | core 284.26 x 220.32 um | run 6 |
 | Starting utilization | 52% | 51.99% (synthesized cells with scan flops) | run 6 |
 | Global route overflow | 0 | 0 | run 7 |
+| Detailed route markers | 0 | 0 after six iterations (database lost at fill) | run 7 |
 | Four-state outputs after reset | no unknown control output | none unknown | run 6 |
 | Static IR drop, DRC, LVS, power, crossings, equivalence | | not run | next milestone |
 
