@@ -33,6 +33,13 @@ The tree stage found setup and hold misses before repair, and repair closed setu
     FAIL clk (port) slew 63.1 ps over 60 ps
     FAIL clkbuf_leaf_151_clk_regs/A (BUFx8_ASAP7_75t_L) slew 116.4 ps over 60 ps
 
+A trial on this database put a BUFx16f beside the clock pin and ran ``repair_clock_nets -max_wire_length 50``,
+which added 38 buffers in 24 nets. It made the tree worse, and it is not in the flow.
+
+::
+
+    worst_slew_ps 171.6 over_limit 111 latency_mean_ps 473.8 latency_max_ps 704.7 skew_ps 260.1 port_skew_ps 47.3
+
 The misses are of the same kinds as in run 5: the trunk from the clock pin, the clock inputs of two clock gates,
 the leaf buffer inputs on branch nets that each feed 10 to 14 leaves (the gated delay line stage 2 and
 ``clk_regs`` leaves 170 to 177), and the branch nets that reach the session columns, where the macro leaf buffers
