@@ -40,6 +40,10 @@ which added 38 buffers in 24 nets. It made the tree worse, and it is not in the 
 
     worst_slew_ps 171.6 over_limit 111 latency_mean_ps 473.8 latency_max_ps 704.7 skew_ps 260.1 port_skew_ps 47.3
 
+A second trial built the tree again from the placed database with ``set_max_transition 50`` on the design during
+the build, and measured it before timing repair. The slew did not change (81 pins over 60 ps, worst 117.6 ps), so
+the tree builder's result does not follow that limit either.
+
 The misses are of the same kinds as in run 5: the trunk from the clock pin, the clock inputs of two clock gates,
 the leaf buffer inputs on branch nets that each feed 10 to 14 leaves (the gated delay line stage 2 and
 ``clk_regs`` leaves 170 to 177), and the branch nets that reach the session columns, where the macro leaf buffers
