@@ -96,6 +96,10 @@ export ROUTE_THREADS := 12
 # change from estimated to extracted parasitics
 export HOLD_SLACK_MARGIN := 5
 
+# The ECO repairs setup on extracted parasitics with this margin, for the change
+# that its own incremental detailed route makes (ps)
+export ECO_SETUP_MARGIN := 5
+
 # Row fill: decap where it fits, plain fill in the rest. Each gap takes fill of
 # its neighbours' threshold voltage, so every flavour is listed (DPL-0050).
 FILL_NAMES := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5

@@ -183,6 +183,57 @@ puts [format "Session on extracted parasitics: worst setup %.1f ps, worst hold %
   [worst_slack -max] [worst_slack -min]]
 
 # ------------------------------------------------------------------------------
+# Incremental detailed route
+# ------------------------------------------------------------------------------
+
+# The router can stop in pin access on a pin that has lost its access points
+# beside a new or moved cell (DRT-1231 on two scan enable pins in run 14), on
+# nets whose wires were kept. The wires of every net on the named pins' cells
+# are then destroyed too and the route is run again, up to four times; any
+# other stop, or a fifth, fails the stage.
+proc route_eco_nets {round} {
+  global block report_dir
+  for {set attempt 1} {1} {incr attempt} {
+    # The error names only its code: the pins are read from the route's log
+    set route_log $report_dir/eco_route_${round}_$attempt.log
+    if {![catch {
+      tee -file $route_log [list detailed_route \
+        -output_drc $report_dir/eco_drc_$round.rpt \
+        -droute_end_iter 64 \
+        -verbose 1]
+    } message]} {
+      return
+    }
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt > 4 || ![llength $pins]} {
+      fail "ECO round $round: detailed route stopped (attempt $attempt): $message"
+    }
+    set destroyed 0
+    foreach {match pin} $pins {
+      set inst_name [join [lrange [split $pin /] 0 end-1] /]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        fail "ECO round $round: DRT-1231 names $pin, whose cell $inst_name is not in the block"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr destroyed
+        }
+      }
+    }
+    puts "ECO round $round: detailed route stopped on [expr {[llength $pins] / 2}] pins without access\
+      points (attempt $attempt); wires of $destroyed nets on their cells destroyed, routing again"
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Repair rounds
 # ------------------------------------------------------------------------------
 set figures $figures_before
@@ -213,7 +264,7 @@ while {$round < $rounds} {
   repair_design_with_test_pins
 
   # Setup
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   puts [format "Round %d after setup repair: worst setup %.1f ps" $round [worst_slack -max]]
 
   # Hold at every corner, scan shift paths included
@@ -234,7 +285,7 @@ while {$round < $rounds} {
       puts [format "Round %d in %s: met after the functional repair (setup %.1f ps, hold %.1f ps)" \
         $round $mode $mode_setup $mode_hold]
     } elseif {[catch {
-      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
       if {$::env(ECO_HOLD)} {
         repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
       }
@@ -313,10 +364,7 @@ while {$round < $rounds} {
   if {![dict size $touched]} break
 
   set route_start [clock seconds]
-  detailed_route \
-    -output_drc $report_dir/eco_drc_$round.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+  route_eco_nets $round
   incr ran_route
   set measured 0
   puts "ECO round $round: detailed route took [expr {[clock seconds] - $route_start}] s"
