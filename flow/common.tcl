@@ -93,11 +93,14 @@ proc load_built_stage {stage} {
 
 # The test pins are constant in every mode, so repair would leave their nets
 # unbuffered (test_mode reached 1 ns of slew at the clock gates). They are
-# freed for electrical repair.
-proc repair_design_with_test_pins {} {
+# freed for electrical repair. The margin (percent of the slew and capacitance
+# limits) covers the step from estimated to extracted wires: run 14 met the
+# 320 ps limit on the global route estimate and read up to 434.5 ps on 74 pins
+# once extracted.
+proc repair_design_with_test_pins {{margin 0}} {
   set pins [get_ports {test_mode test_scan_en}]
   unset_case_analysis $pins
-  repair_design
+  repair_design -slew_margin $margin -cap_margin $margin
   set_case_analysis 0 $pins
 }
 

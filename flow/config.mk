@@ -100,6 +100,11 @@ export HOLD_SLACK_MARGIN := 5
 # that its own incremental detailed route makes (ps)
 export ECO_SETUP_MARGIN := 5
 
+# Slew and capacitance repair margins, in percent of the limits: on estimated
+# wires after the tree and at global route, and on extracted wires in the ECO
+export DESIGN_SLEW_MARGIN := 20
+export ECO_SLEW_MARGIN    := 5
+
 # Row fill: decap where it fits, plain fill in the rest. Each gap takes fill of
 # its neighbours' threshold voltage, so every flavour is listed (DPL-0050).
 FILL_NAMES := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5

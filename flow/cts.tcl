@@ -221,7 +221,7 @@ report_worst_slack -min
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-repair_design_with_test_pins
+repair_design_with_test_pins $::env(DESIGN_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 estimate_parasitics -placement

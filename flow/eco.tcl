@@ -261,7 +261,7 @@ while {$round < $rounds} {
   set masters_before [instance_masters]
 
   # Slew, capacitance and fanout
-  repair_design_with_test_pins
+  repair_design_with_test_pins $::env(ECO_SLEW_MARGIN)
 
   # Setup
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)

@@ -26,7 +26,7 @@ report_worst_slack -min
 # Timing repair on the routed estimate
 # ------------------------------------------------------------------------------
 global_route -start_incremental
-repair_design_with_test_pins
+repair_design_with_test_pins $::env(DESIGN_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_setup.rpt
