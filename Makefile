@@ -313,7 +313,9 @@ test-check-targets: $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan.odb
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS  ?= 6
+# The run's main figures go to runs/signoff.csv, which is then committed
+SIGNOFF_FLAGS ?= --record
 OWN_LOGS     := $(LOG_DIR)/own
 
 # The project's own checks, each against its row in signoff/pending
@@ -331,7 +333,7 @@ own-checks: $(BUILD_DIR)/final.odb
 # fail it.
 signoff: $(BUILD_DIR)/final.gds views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) > $(LOG_DIR)/signoff_run.log 2>&1 & run=$$!; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOG_DIR)/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-tests || status=1; \
 	wait $$run || status=1; \
