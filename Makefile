@@ -30,7 +30,8 @@ $(STAMP_DIR)/%.sha: FORCE
 .PHONY: all libs synth floorplan scan pdn place cts grt route eco final gds scan-chains scan-sim fourstate \
  test-scan-sim test-fourstate clock-tree check-targets test-clock-tree test-check-targets \
         own-checks own-tests signoff check-floorplan test-check-floorplan test-flow-guards tests \
-        early place-report route-report layout-image function flow-ci ci clean views bench-test
+        early place-report route-report layout-image power-groups test-power-groups function flow-ci ci clean \
+        views bench-test
 
 all: place check-floorplan
 
@@ -357,6 +358,29 @@ IMAGE_STAGE ?= placed
 layout-image: $(BUILD_DIR)/$(IMAGE_STAGE).odb
 	IMAGE_STAGE=$(IMAGE_STAGE) $(OPENROAD) flow/layout_image.tcl > $(LOG_DIR)/layout_image.log 2>&1
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/reports/layout_boxes.txt $(BUILD_DIR)/reports/$(IMAGE_STAGE).png
+
+# Power of the sign-off workload by group. SIGNOFF_OUT is the folder of the
+# sign-off run (make signoff writes build/signoff/chilaw_mtu), whose power
+# check leaves each instance's figure in power/instances.tsv. The clock cells
+# are traced on the final layout of BUILD_DIR.
+SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+POWER_REPORTS  ?= $(BUILD_DIR)/reports
+
+power-groups: $(SLOW_LIBS)
+	@mkdir -p $(POWER_REPORTS)
+	CHECK_DB=$(BUILD_DIR)/final.odb CLOCK_CELLS_OUT=$(POWER_REPORTS)/clock_cells.txt \
+	  $(OPENROAD) flow/clock_cells.tcl 2>&1 | tee $(POWER_REPORTS)/clock_cells.log
+	python3 scripts/power_groups.py $(SIGNOFF_OUT) $(POWER_REPORTS)/clock_cells.txt $(SIGNOFF_CONFIG) \
+	  "$$(sed -n 's/^Layout instances *//p' $(POWER_REPORTS)/clock_cells.log)" | tee $(POWER_REPORTS)/power_groups.txt
+
+# The grouping must fail on each planted fault in a copy of the run's folder:
+# a table cut within a line, a table cut at a line end (its second half holds
+# only fill without power), a figure that is not a number, a row with its
+# figures doubled, a clock cell that the table lacks, and no table
+test-power-groups:
+	tests/power_faults.sh $(SIGNOFF_OUT) $(POWER_REPORTS)/clock_cells.txt $(SIGNOFF_CONFIG) \
+	  "$$(sed -n 's/^Layout instances *//p' $(POWER_REPORTS)/clock_cells.log)" $(POWER_REPORTS)/tests
 
 # ------------------------------------------------------------------------------
 # Continuous integration
