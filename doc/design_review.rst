@@ -83,12 +83,13 @@ traffic, test or sign-off fails, and minor otherwise. The findings are restated 
    * - 9
      - With each bump given as a single point, static IR drop read about 2.7%.
      - major
-     - Each bump is given as the points of its pad footprint on the M9 straps, and the M8 and M9 straps are
-       closer over the buffer.
-     - ``scripts/power_sources.tcl`` writes the pad footprint points (25 VDD and 24 VSS bumps). The sign-off IR
-       drop run on the final layout (run 13) read 2.40% on VDD at clamp memory 2 and 2.92% on VSS beside the
-       buffer memories, against 2%, with the second pair of straps over the buffer in place. Open, in
-       signoff/pending.
+     - Each bump is given as the points of its pad footprint on the M9 straps. The M8 and M9 straps repeat
+       every 5.4 um over the whole core, in place of the closer straps over the buffer that the plan had.
+     - ``scripts/power_sources.tcl`` writes the pad footprint points from the power grid. The grid of run 13 had
+       M8 and M9 straps every 10.8 um and no second pair over the buffer, and its final layout read 2.40% on
+       VDD at clamp memory 2 and 2.92% on VSS beside the buffer memories, against 2% (run 13). On the trial
+       layout of the clock-gated netlist with the 5.4 um grid, the sign-off IR drop run read 1.43% on VDD and
+       1.38% on VSS (run 14).
    * - 10
      - A 1,600-byte frame of Ethertype 0x8847 has no IP length in its first word and left as malformed PPPoE.
      - major
@@ -134,11 +135,14 @@ traffic, test or sign-off fails, and minor otherwise. The findings are restated 
      - Case analysis is set on ports only, ``mbist`` runs at 833 ps, and the chip enables are held low around
        each change of the select.
      - Sign-off timing of both multiplexer legs in ``func`` and ``mbist``. The sign-off run on the final layout
-       (run 13) held only the ports ``test_mode`` (0 in ``func``, 1 in ``mbist``) and ``test_scan_en`` by case
-       analysis, so the select register and both legs are timed in both modes at SS, TT and FF. The five worst
-       of its 15 setup misses in each mode, the ones it reports, end in the configuration result register and
-       the buffer's read sideband, not at a macro pin. Hold at FF misses by up to 10.7 ps at write data inputs
-       of buffer memory 2 in both modes. Both are listed in signoff/pending.
+       of the frozen netlist (run 13) held only the ports ``test_mode`` (0 in ``func``, 1 in ``mbist``) and
+       ``test_scan_en`` by case analysis, so the select register and both legs are timed in both modes at SS,
+       TT and FF. The five worst of its 15 setup misses in each mode, the ones it reports, end in the
+       configuration result register and the buffer's read sideband, not at a macro pin. Hold at FF missed by
+       up to 10.7 ps at write data inputs of buffer memory 2 in both modes. On the trial layout of the
+       clock-gated netlist (run 14) the worst setup path (-39.4 ps in ``func`` and ``mbist``) runs from
+       ``u_buffer.read_issue_index[1]`` to ``u_buffer.read_macro_sideband[2]``, and the worst hold (-2.1 ps at
+       FF) is at a scan input of the sideband array. Both are listed in signoff/pending.
    * - 17
      - Delay line stages gated on valid got no clock during reset while the MAC was idle.
      - minor
@@ -157,7 +161,8 @@ traffic, test or sign-off fails, and minor otherwise. The findings are restated 
        driver lies closest to the pin. On the routed layout of run 10 (extracted) no pin of the tree is over
        60 ps in any mode or corner (worst 55.2 ps at SS, macro clock pins 27.1 ps). The final layout of run 13
        read the same with its own SPEF (55.2 ps at SS, 42.2 ps at FF, every mode), and sign-off's clocks check
-       passed.
+       passed. On the trial layout of the clock-gated netlist (run 14, extracted) the worst pin of the tree read
+       57.2 ps at SS with none over 60 ps, and sign-off's clocks check passed.
    * - 19
      - The cell budget left out macro input hold cells, scan shift hold cells and the clock tree.
      - minor
@@ -252,11 +257,14 @@ plan. The three cases below were found, and their answers are part of the Chilaw
        limit at SS, and its delay follows its load, so gated leaves spread by about 80 ps. The flow holds the
        ``ICG`` cells as don't-use, so repair cannot resize a clone.
      - major
-     - Each clone is sized by its register count when it is made (``ICGx1`` up to 4 registers, ``ICGx2`` up to
-       10, ``ICGx3`` above), and the tree builder gives each gated net a leaf level of its own, which it
-       balances against the ungated registers. Port registers stay ungated.
-     - Run 14: the project's clock tree check (slew at every pin of the tree, gate outputs included), and the
-       arrival of gated against ungated registers in the run record.
+     - Each clone is sized by its register count when it is made (``ICGx1`` up to 3 registers, ``ICGx2`` up to
+       8, ``ICGx4`` above) and takes the place of the leaf buffer that clocks most of its registers, so that it
+       stands in for a leaf buffer with about its delay. A clone whose registers still see more than 52 ps at
+       SS takes the next larger cell. Port registers stay ungated.
+     - Run 14: the project's clock tree check on the extracted trial layout of the clock-gated netlist (slew at
+       every pin of the tree, gate outputs included) read 57.2 ps at SS with none over 60 ps, and register
+       latencies of 381.8 to 427.4 ps at SS. The arrival of gated against ungated registers was not reported
+       apart.
    * - 24
      - A counter whose reset wins over its enable would lose its reset if its enable went into a clock gate,
        and would clear only in a cycle with the enable set.

@@ -8,7 +8,8 @@ Chilaw-MTU specification
 Chilaw-MTU is the PPPoE session MTU adaptation engine of one 400GbE subscriber port in a broadband network
 gateway ASIC. The chip carries twelve instances, one per port, and each instance serves 4,096 sessions. The block
 ``chilaw_mtu`` is one flat ASAP7 block at 1.2 GHz with 16 SRAM macros, signed off as a single level. It was
-planned at about 51,600 standard cells, and its frozen netlist has 118,585 (section 10).
+planned at about 51,600 standard cells and corrected to 75,000 logic cells after the first synthesis. The
+clock-gated netlist of the flow has 88,296 (section 8.1).
 
 The downstream path takes packets from the traffic manager, looks up the session entry, inserts the PPPoE and PPP
 header, fragments oversized IPv4 packets and writes the frames into an elastic buffer ahead of the MAC. The
@@ -106,10 +107,10 @@ and rise one cycle after it has left, and no port accepts or offers a transfer w
 reset.
 
 ``rst_n`` must be held low for at least four cycles of ``clk``. One edge of ``rst`` clears every flop that has a
-reset, the gated ones too, because ``rst`` is ORed into every clock gate enable. Four cycles put ``rst`` on four
-edges, which clears every pipeline, skid and handshake. The block has one clock domain, and a reset of that
-domain resets the whole block. The edge by edge behaviour at the ports is in section 8 of the interface
-specification.
+reset, the gated ones too, because ``rst`` is ORed into the enable of every clock gate of the RTL, and synthesis
+gates no register whose reset wins over its enable (section 3.3). Four cycles put ``rst`` on four edges, which
+clears every pipeline, skid and handshake. The block has one clock domain, and a reset of that domain resets the
+whole block. The edge by edge behaviour at the ports is in section 8 of the interface specification.
 
 ``test_mode`` does not bypass the synchronizer, and the internal reset is synchronous in every mode. In ``mbist``
 the block runs at 833 ps, and a reset taken straight from the pin would release the flops at no defined edge. In
@@ -119,9 +120,44 @@ enters each flop through its data input, which the scan multiplexer passes over 
 3.3 Clock gates
 ---------------
 
-Clock gates stand behind a wrapper around the ASAP7 ``ICGx1`` cell, whose test enable is tied to ``test_mode`` so
-that the gates are open in ``shift`` and ``mbist``. The upstream delay line is gated stage by stage on its valid
-bits, and ``rst`` is ORed into every enable so that reset reaches gated flops while the MAC is idle.
+The clock gates of the RTL stand behind a wrapper around the ASAP7 ``ICGx1`` cell, whose test enable is tied to
+``test_mode`` so that they are open in ``shift`` and ``mbist``. The upstream delay line is gated stage by stage on
+its valid bits, and ``rst`` is ORed into every enable so that reset reaches gated flops while the MAC is idle.
+
+Synthesis adds a gate for every enable that at least 16 flops share, because ASAP7 has no enable flop and the
+hold loop of an enable register costs about two cells for each flop. These gates take ``test_scan_en`` as their
+test enable. They stand open in ``shift`` and act on their enables in ``mbist`` and in scan capture, where the
+registers behind them must hold. The registers listed below keep their hold multiplexers and stay on the ungated
+part of the tree.
+
+============================================  ==================================================================
+Registers left ungated                        Reason
+============================================  ==================================================================
+Enable groups of fewer than 16 flops          The tree then has few gated branches
+Flops whose reset wins over their enable      A gate would let the reset act only in cycles with the enable set
+Registers within four logic levels of a port  Port budgets count from the mean clock arrival, and a gate adds a
+                                              stage with a spread of its own
+============================================  ==================================================================
+
+The same synthesis keeps the register copies of the RTL (the ``*_copy`` registers and those marked keep) as flops
+of their own, because each copy serves one slice or macro of a wide select. Every flop stores its register value,
+with an inverter behind its ``QN``, so that the netlist matches the RTL from equal start states and a scan pattern
+loads register values. The netlist of the flow is summed up below (run 14).
+
+=============================  ========================
+Figure                         Value
+=============================  ========================
+Logic cells                    88,296
+Flops                          28,167
+Inverters                      19,432
+Clock gates                    147, 15 of them RTL gates
+Port registers left ungated    2,123
+=============================  ========================
+
+Before the clock tree every gate is replaced by clones, each of which drives at most 16 of its registers within
+40 um, and each clone takes the place of a leaf buffer of the tree (section 7.6). The clones are LVT ``ICGx1``,
+``ICGx2``, ``ICGx4`` or ``ICGx5`` cells. Cell mapping and repair hold every ``ICG`` cell as don't-use, so only
+the steps of the tree choose the size of a clone.
 
 4 Pipelines
 ===========
@@ -236,11 +272,42 @@ section 7.3 of the interface specification. March C- ends on zeros, and both tab
 6 Scan
 ======
 
-Every flop is a scan flop. After synthesis the project's own odb script swaps the flops for ``SDFHx1`` cells and
-stitches 16 chains by placement, between ``test_scan_in[15:0]`` and ``test_scan_out[15:0]``, which the RTL
-declares. The chain lengths lie within 10% of each other. About 20,000 flops (estimate) give chains of about
-1,250 flops, whose lengths then agree to within about 125 flops. One load takes about 13 us at 100 MHz. No chain
-ends on the first stage of the reset synchronizer.
+Every flop is a scan flop, on one of 16 chains between ``test_scan_in[15:0]`` and ``test_scan_out[15:0]``, which
+the RTL declares. After the floorplan the project's own odb script swaps each ``DFFHQNx<n>`` for the ``SDFHx<n>``
+of the same threshold voltage and connects its scan enable to ``test_scan_en``, because the tool's scan
+replacement crashes on ASAP7. The chains are then built in the two steps below.
+
+===========  ===========================  =======================================================================
+Step         Stage                        Work
+===========  ===========================  =======================================================================
+Stitch       After global placement       The flops are cut into 16 bands of equal count from south to north,
+                                          one for each chain. Each chain runs east along the lower half of its
+                                          band and back west along the upper half, so that both ends lie near
+                                          its ports on the west edge.
+Reorder      After the clock tree,        Each chain keeps its flops and its ends. The flops of one clock leaf
+             before hold repair           net are brought together within it, in the order of their mean place
+                                          on the chain, because a shift path within one leaf needs no hold cell.
+===========  ===========================  =======================================================================
+
+The stitch stops the flow if the chain lengths differ by more than 10%. No chain ends on the first stage of the
+reset synchronizer. Every scan port has a port buffer beside its pin (section 7.4). In ``shift`` both
+``test_mode`` and ``test_scan_en`` are 1, so every clock gate is open (section 3.3). Hold repair after the tree
+frees ``test_scan_en``, so that the shift paths are repaired with the functional ones.
+
+The scan chain definitions are traced from the final layout and list every flop with its stored polarity, which is
+the register value for every flop of the flow's netlist. The chains of the clock-gated netlist are given below
+(run 14).
+
+==============================================  ===============================================================
+Figure                                          Value
+==============================================  ===============================================================
+Flops                                           28,167
+Chain length                                    1,760 to 1,761 flops
+One load at 100 MHz                             17.6 us
+Clock leaf crossings on the chains              19,749 before the reorder, 2,977 after
+Hold cells on scan inputs after the tree        482 (6,792 with the earlier tree and no reorder)
+Scan shift simulation of the final netlist      Pass, every chain
+==============================================  ===============================================================
 
 7 Floorplan
 ===========
@@ -249,19 +316,27 @@ ends on the first stage of the reset synchronizer.
 -----------
 
 The core is a rectangle of 1.3 to 1 with its long edges north and south. Its area is the standard cell area,
-counted with the scan flops that replace the synthesized flops, plus the macro area, divided by 0.52. The plan
-gave a core of about 252 um by 194 um (section 8.2). The frozen netlist (section 10) fixes the outline below, with
-a margin of 2.16 um between core and die on each side.
+counted with the scan flops that replace the synthesized flops, plus the macro area, divided by 0.52. The height
+is a whole number of 2.16 um steps (eight rows and 45 M4 tracks), taken on whichever side of the exact height
+brings the aspect nearer 1.3. The width is then rounded up to a step of 0.432 um, so the core is never smaller
+than the rule asks. The core stands 2.16 um inside the die on every side. The clock-gated netlist of the flow
+gives the outline below (floorplan of the release flow).
 
-=========  ==============  ==============  ===========
-Outline    Width (um)      Height (um)     Area (um2)
-=========  ==============  ==============  ===========
-Core       284.26          220.32          62,627
-Die        288.58          224.64          64,827
-=========  ==============  ==============  ===========
+=========  ==========  ===========  ==========  ======
+Outline    Width (um)  Height (um)  Area (um2)  Aspect
+=========  ==========  ===========  ==========  ======
+Core       276.48      211.68       58,525      1.306
+Die        280.80      216.00       60,653      1.300
+=========  ==========  ===========  ==========  ======
 
-The frozen netlist has 17,909 um2 of standard cells with the scan flops and 14,651 um2 of macros, so the core
-starts at 51.99% utilization.
+The netlist has 15,757 um2 of standard cells with the scan flops and 14,651 um2 of macros, so the core starts at
+51.96% utilization (floorplan of the release flow).
+
+The frozen netlist without synthesis clock gating (section 10) gave a core of 284.26 um by 220.32 um and a die of
+288.58 um by 224.64 um (run 6). That die sets the outline limit of the sign-off goals, 64,826 um2, and the die of
+the release flow lies 6.4% below it. Run 14 laid out a clock-gated netlist whose flops could store the inverse of
+their register bit, on a core of 270.43 um by 211.68 um. Its height had been rounded up, which gave an aspect of
+1.278, outside the 1.3 +- 0.02 of the floorplan check. The height step is now chosen as above.
 
 7.2 Macro placement
 -------------------
@@ -280,9 +355,26 @@ Elastic buffer  2 by 2 block south in the downstream lane, at least 17 um     We
 Clamp table     One column of four at the east edge                           R0, pins west
 ==============  ============================================================  ================================
 
-Macros keep a 2 um halo. The session and clamp columns take 184 um of the 194 um core height with their halos.
-The buffer block is about 98.5 um wide and 97.6 um tall. It reaches about 24 um east of the downstream pins,
-under the west end of the ``mrx_*`` pins, and it keeps 17 um clear of the south edge for their registers.
+Macros keep a 2 um halo. The columns of four start under the north edge of the core, and their macros stand on a
+47.52 um pitch, which is the macro height with both halos rounded up to the 2.16 um step. The floorplan script
+rounds each position to the row and track grid. The macros stand at the positions below, in die coordinates
+(floorplan of the release flow).
+
+=============================  ==================  ==================
+Macros                         x (um)              y (um)
+=============================  ==================  ==================
+Session table, west column     2.16 to 18.88       28.08 to 212.64
+Session table, east column     33.26 to 49.98      28.08 to 212.64
+Elastic buffer, west column    54.00 to 87.25      19.44 to 118.08
+Elastic buffer, east column    119.66 to 152.91    19.44 to 118.08
+Clamp table                    261.79 to 278.51    28.08 to 212.64
+=============================  ==================  ==================
+
+The lookup channel is 14.38 um wide and the buffer channel 32.41 um. The session and clamp columns take
+184.56 um of the 211.68 um core height and leave about 24 um of rows south of their halos. The buffer block is
+98.91 um wide and 98.64 um tall, and it keeps 17.28 um clear of the south edge of the core for the ``mtx_*`` and
+``mrx_*`` registers. It reaches 12.5 um east of the centre line of the core, under the west end of the ``mrx_*``
+pins.
 
 7.3 Channels and placement of logic
 -----------------------------------
@@ -292,58 +384,156 @@ session comparators. The buffer channel holds the buffer's test multiplexers, co
 holding register, write select and sideband array lie north of the block. The downstream parse, fragmenter and
 shifter fill the lane between the session columns and the north pins, above the buffer. The upstream delay line
 runs from the ``mrx_*`` registers in the south to the ``cls_*`` registers in the north, and the scanner lies
-beside the clamp column. Soft blockages keep logic out of the channel mouths where global route shows overflow.
+beside the clamp column. The bus registers are fixed in a band of rows under their pins during global placement
+and freed again for legalization and repair. No placement blockage is set, and global route of run 14 left no
+overflow.
 
 7.4 Pins
 --------
 
-No pin stands over a macro column. The downstream pins run from the halo of the session columns to the middle of
-the core, and the upstream pins from there to the halo of the clamp column. The pins of each bus are placed in
-bit order, alternating between M5 and M7. The pin ranges for the estimated core are given below.
+No pin stands over a macro column. The ``tm_*`` and ``mtx_*`` pins run from the halo of the session columns to the
+centre line of the core, and the ``cls_*`` and ``mrx_*`` pins from that line to the halo of the clamp column. The
+pins of each bus stand at an even pitch in bit order and alternate between M5 and M7, starting on M5 at the west
+end. The ranges are given below (floorplan of the release flow).
 
-==============================  =====  ==============  =====  ========
-Group                           Edge   x (um)          Pins   Layers
-==============================  =====  ==============  =====  ========
-``tm_*``                        north  50 to 126       535    M5, M7
-``cls_*``                       north  126 to 234      525    M5, M7
-``mtx_*``                       south  50 to 126       525    M5, M7
-``mrx_*``                       south  126 to 234      522    M5, M7
-``test_*``, ``clk``, ``rst_n``  west   whole edge      39     M6, M4
-==============================  =====  ==============  =====  ========
+==============================  =====  =================  =====  ========
+Group                           Edge   x (um)             Pins   Layers
+==============================  =====  =================  =====  ========
+``tm_*``                        north  51.98 to 140.40    535    M5, M7
+``cls_*``                       north  140.40 to 259.79   525    M5, M7
+``mtx_*``                       south  51.98 to 140.40    525    M5, M7
+``mrx_*``                       south  140.40 to 259.79   522    M5, M7
+``test_*``, ``clk``, ``rst_n``  west   whole core height  39     M6, M4
+==============================  =====  =================  =====  ========
 
-The session columns block M4 over almost the whole west edge. The west pins use M6 there, and M4 only where no
-macro stands. The ``tm_*``, ``cls_*``, ``mtx_*`` and ``mrx_*`` registers sit within about 15 um of their pins.
-The floorplan script places pins and macros by query, by port name and macro group.
+The west pins stand 5.43 um apart over the core height. The two ports of each scan chain stand together, chains 0
+to 7 south of the middle and 8 to 15 north of it, and the mode, BIST, clock and reset pins take the middle of the
+edge. A west pin takes M6 where a session macro or its halo lies behind the edge and M4 elsewhere. On the
+floorplan of the release flow that puts five pins on M4, the four southernmost and ``test_scan_out[11]``, which
+falls in the 1.52 um gap between the halos of two session macros.
+
+Every port but ``clk`` has a buffer of its own beside its pin, a ``BUFx2`` on an input and a ``BUFx4`` on an
+output, 2,145 in all. The net between the pin and the buffer is held, so repair keeps the buffer at the pin and
+puts any buffer of its own behind it. The floorplan check holds every ``tm_*``, ``cls_*``, ``mtx_*`` and
+``mrx_*`` register within 15 um of its pin. The floorplan script places pins and macros by query, by port name
+and macro group.
 
 7.5 Power grid
 --------------
 
-The grid has M1 and M2 rails, M5 straps that also cross every macro and reach its M4 pins, M6 straps, short M7
-links, and an M8 and M9 mesh. It is fed at the chip's bumps, 50 um apart for each rail. Each bump is given to
-sign-off as the points of its pad footprint on the M9 straps. The macros draw 40 mW (2 mW for each
-``fakeram_256x64`` and 4 mW for each ``fakeram7_64x256``). The buffer block carries 16 mW on about 9,600 um2,
-about 1.67 W/mm2 against 0.82 W/mm2 for the macros over the whole core. The M8 and M9 straps are closer over the
-block.
+Signals use M1 to M7, and M8 and M9 carry power. The grid is listed below. Each pitch is that of one rail, and
+each layer carries one ``VDD`` and one ``VSS`` wire in every pitch.
+
+=====  ==========  ==========  =================================================================
+Layer  Width (um)  Pitch (um)  Role
+=====  ==========  ==========  =================================================================
+M1     0.018       0.54        Rails along the cell rows
+M2     0.018       0.54        Rails over the M1 rails
+M5     0.12        5.4         Straps over the core and across every macro, down to its M4 pins
+M6     0.288       5.4         Straps
+M7     0.544       10.8        Straps
+M8     1.6         5.4         Mesh
+M9     1.6         5.4         Mesh, and the supply pins of the block
+=====  ==========  ==========  =================================================================
+
+The M8 and M9 straps repeat every 5.4 um over the whole core. Wide M8 and M9 wires need 1.0 um of spacing, so a
+5.4 um pitch allows straps of at most 1.7 um. The plan had closer straps over the buffer block alone. The grid of
+run 13 had M8 and M9 straps every 10.8 um, and no second pair over the buffer although its script asked for one
+(run 14). Its drop reached 2.40% on ``VDD`` at the clamp column and 2.92% on ``VSS`` beside the buffer memories,
+where the nearest pads caught one M9 strap each (run 13). The 5.4 um pitch puts two or three straps of each rail
+under every pad and halves the mesh resistance. On the layout of run 13 it lowered the drop to 1.53% on ``VDD``
+and 1.73% on ``VSS`` (run 14).
+
+The block is fed from flip-chip bumps on a 50 um grid for each rail, with the ``VSS`` grid offset by half a
+pitch in both directions. Each bump is a 16 um square pad and is given to sign-off as three points on every M9
+strap of its rail that runs under the pad. The feed points are written from the grid of the release floorplan.
+The macros draw 40 mW (2 mW for each ``fakeram_256x64`` and 4 mW for each ``fakeram7_64x256``). The buffer block
+carries 16 mW on about 9,760 um2, about 1.64 W/mm2 against 0.68 W/mm2 for all the macros over the core of
+section 7.1. The static drop limit is 2% on each rail. The figures of the gated netlist are given below (run 14).
+They rest on the assumed macro power and are estimates.
+
+===========================  ===============================================================
+Figure                       Value
+===========================  ===============================================================
+Static drop, ``VDD``         1.43%, worst at (10.5, 191.8) um over the west session column
+Static drop, ``VSS``         1.38%, worst at (52.8, 211.1) um in the north-west corner
+Power                        214.1 mW
+===========================  ===============================================================
 
 7.6 Clock tree
 --------------
 
-The clock enters at the west edge, and a trunk takes it to a root buffer at the core centre. The tree is built
-for low skew at the pin registers, because port budgets count from the mean arrival. The macros' clock pins,
-25 fF each, are hung on the register tree after it is built, each on a leaf buffer of its own. Clock wires are
-estimated on M5. Slew is at most 60 ps at every pin of the tree (buffers, gates and clock pins) at every corner
-and mode, and the project's own script measures it on the final layout.
+The clock enters near the middle of the west edge. A ``BUFx16f`` beside the pin drives the wire into the block,
+because the outside driver alone gave 63.1 ps of slew at the first tree buffer (run 7). The tree is built for low
+skew at the port registers, because port budgets count from the mean arrival. Skew also sets the hold repair of
+the whole block, since the upstream delay line and every scan chain are flop-to-flop paths with no logic. The
+tree is built in the steps below. Slews and arrivals in these steps are read at SS on the placement estimate.
+
+=============  =================================================================================================
+Step           Work
+=============  =================================================================================================
+Macros off     The 16 macro clock pins are taken off the clock net.
+Clones         Each clock gate is replaced by clones, one for each group of at most 16 of its registers within
+               40 um, placed at the centre of its group. A clone takes ``ICGx1`` for up to 3 registers,
+               ``ICGx2`` for up to 8 and ``ICGx4`` above, so that its delay follows that of a ``BUFx8`` leaf
+               buffer. The clones stay off the clock, and their registers stay on the root net.
+Tree           The tree builder takes the clock from the west pin to a ``BUFx16f`` root at the core centre and
+               builds an H-tree over every register, with ``BUFx4`` to ``BUFx12f`` buffers, clusters of up to
+               20 registers within 40 um, and repeaters every 40 um.
+Clones hung    Each clone is driven from the input net of the leaf buffer that clocks most of its registers and
+               takes its registers over. Leaf buffers left without load are removed.
+Macro leaves   Each macro gets a ``BUFx12f`` of its own beside its pin edge. It is driven from the ungated net
+               above the leaf buffers whose driver lies nearest the pin, so that the macro sees the arrival of
+               the leaf level.
+Clone size     A clone whose registers see more than 52 ps of slew takes the next larger cell, up to
+               ``ICGx5``, in up to three rounds.
+Slew splits    A net that drives buffers or clones and whose slowest load sees more than 52 ps is split, and so
+               is every other such net at its depth of the tree, so that every path gets the same extra stage.
+               The loads of a split net are divided into two groups with a ``BUFx12f`` each, and a single load
+               gets a ``BUFx16f`` repeater. This runs for up to four rounds. Nets that drive registers stay as
+               built.
+Leaf balance   A net one level above the leaf buffers and clones whose registers' mean arrival lies more than
+               13 ps ahead of the 98th percentile of those means gets a ``BUFx12f`` at its head, in up to three
+               rounds.
+=============  =================================================================================================
+
+The clones are kept off the clock while the tree is built, because the tree builder took clock gates for the sinks
+of a tree of their own, and the gated registers then arrived in steps of about 18 ps (run 12). The 52 ps target
+leaves 8 ps for the routed wires under the limit of 60 ps at every pin of the tree (buffers, gates, macro and
+register clock pins), at every corner and mode. Clock wires are estimated on M5, because the tree is routed on M4
+and M5. The scan chains are then reordered by clock leaf (section 6), and slew, setup and hold are repaired, hold
+at FF with 5 ps beyond the uncertainty. The project's own script measures the slew at every pin of the tree, the
+insertion delay and the skew on the final layout in every mode and corner.
+
+The plan aims at about 30 ps of skew at SS on extracted wires. The tree of the clock-gated netlist gave the
+figures below (run 14). The range over all registers on extracted wires is above that aim, and which register
+groups set it was not traced. The arrival of gated against ungated registers was not reported apart.
+
+=========================================  ===============================  ==================
+Figure                                     Value                            Wires
+=========================================  ===============================  ==================
+Mean register arrival, SS                  416.6 ps                         Placement estimate
+Spread, 1st to 99th percentile, SS         22.2 ps                          Placement estimate
+Hold cells added at the tree               9,311                            Placement estimate
+Register latency, SS                       381.8 to 427.4 ps (45.6 ps)      Extracted
+Register latency, FF                       239.4 to 265.5 ps (26.1 ps)      Extracted
+Spread at the 1,096 port registers, SS     25.4 ps                          Extracted
+Worst slew at a pin of the tree, SS        57.2 ps, no pin over 60 ps       Extracted
+=========================================  ===============================  ==================
 
 8 Budgets
 =========
 
-The figures below are planned or derived. Measured figures are in the README and runs/.
+The figures below are planned or derived, and each figure of the design as built names the run or floorplan that
+gave it.
 
 8.1 Cells
 ---------
 
-The planned size of each unit after synthesis is given below. The delay line has 16 stages for ``L_UP`` = 16, and
-the transmit skid holds four words (section 8.7).
+The planned size of each unit after synthesis is given below. ``OPTION_WINDOW_BYTES``, from 24 to 40, is the
+sizing parameter. The upstream latency bounds it first (section 8.5), and within that bound it was set against
+the requirements' estimate of 50,000 cells. The delay line has 16 stages for ``L_UP`` = 16, and the transmit skid
+holds four words (section 8.7).
 
 ========================================================  ======
 Unit                                                      Cells
@@ -364,10 +554,49 @@ Reset, clock gates and counters                           1,000
 Total                                                     51,600
 ========================================================  ======
 
-Layout adds cells that synthesis does not count. Each of the 1,944 macro inputs can take up to five delay cells
-(up to 9,700), because the macros need 50 ps of hold at every corner. Scan shift hold repair adds about one cell
-for every four flops (about 5,000), and the clock tree about 1,200 buffers. Together they add about 16,000 cells
-and 1,100 um2.
+The first synthesis came out far above the table, and the window was set to 24 bytes, its smallest value, which
+comes nearest that estimate. A SYN whose MSS option starts past 24 option bytes goes to the exception path. The
+table assumed about one cell for each flop, but the design has about 28,000 flops, ASAP7 has no enable flop, and
+its scan flop has only an inverted output. The frozen RTL gave 110,210 logic cells without synthesis clock gating
+and 73,488 with it (run 11). The planned size was therefore corrected to 75,000 logic cells after synthesis, with
+synthesis clock gating, and the ceiling in the sign-off limits is twice that figure. The table above is kept as
+the first estimate by unit.
+
+The netlist of the flow has 88,296 logic cells (run 14), 18% above the corrected size and well inside the
+ceiling of 150,000. The steps from the trial netlist of run 11 are given below. Logic cells are counted without
+buffers and ties.
+
+==================================================================  ===========  ======
+Netlist                                                             Logic cells  Run
+==================================================================  ===========  ======
+Clock gating, register copies merged                                73,488       run 11
+Copies kept, port registers ungated, either flop polarity           74,919       run 14
+Every flop stores its register value                                88,296       run 14
+==================================================================  ===========  ======
+
+A flop that stores the inverse of its register bit needs no inverter behind its ``QN``, and the choice saved
+13,377 cells. The final netlist of that choice did not match the RTL from equal start states in sign-off's rtl
+check, so every flop now stores its register value (run 14).
+
+Layout adds cells that synthesis does not count. The plan budgeted about 16,000 cells and 1,100 um2 for them. The
+1,944 macro inputs need 50 ps of hold at every corner and could take up to five delay cells each (up to 9,700),
+scan shift hold repair was taken at about one cell for every four flops (about 5,000), and the clock tree at about
+1,200 buffers. Run 14 grew from 80,102 synthesized cells to 97,581 after the clock tree, about 17,500 cells. Its
+hold cells at the tree are compared with the plan below, classed by the first endpoint behind them.
+
+===============================================  ===============  ======
+Hold cells                                       Plan             Run 14
+===============================================  ===============  ======
+Macro inputs                                     up to 9,700      576
+Scan shift (``SI`` pins)                         about 5,000      482
+Upstream delay line                              not budgeted     2,948
+Register inputs, input port paths included       not budgeted     3,526
+Through logic                                    not budgeted     1,779
+Total                                            about 14,700     9,311
+===============================================  ===============  ======
+
+The rest of the growth is the port buffers (2,147 in run 14, two of them on the supply ports, which the flow now
+skips), the clock tree with its clones, and the buffers of electrical and setup repair.
 
 8.2 Area
 --------
@@ -382,11 +611,30 @@ Macro                  Size (um)         Count  Area (um2)
 Total                                    16     14,651
 =====================  ================  =====  ==========
 
-At about 0.18 um2 a cell the synthesized logic takes about 9,400 um2. The scan swap from ``DFFHQNx1`` (0.29 um2)
-to ``SDFHx1`` (0.36 um2) adds about 1,460 um2 at 20,000 flops. The core is then (9,400 + 1,460 + 14,651) / 0.52,
-about 49,060 um2. Layout growth adds 1,100 um2, which raises utilization from 52% to about 54%. The standard
-cells then fill about 35% of the area outside the macros, and the downstream lane north of the buffer is the
-densest part (section 9).
+The plan took about 0.18 um2 a cell, so that the synthesized logic would take about 9,400 um2, and the scan swap
+from ``DFFHQNx1`` (0.29 um2) to ``SDFHx1`` (0.36 um2) about 1,460 um2 more at 20,000 flops. The core was then
+(9,400 + 1,460 + 14,651) / 0.52, about 49,060 um2, and layout growth of 1,100 um2 would raise utilization from 52%
+to about 54%. The design as built is compared with these figures below.
+
+================================================  ==============  ==========================  ================
+Figure                                            Plan            As built                    Source
+================================================  ==============  ==========================  ================
+Standard cells after synthesis (um2)              about 9,400     13,704                      floorplan of the
+                                                                                              release flow
+Standard cells with the scan flops (um2)          about 10,860    15,757                      floorplan of the
+                                                                                              release flow
+Core (um2)                                        about 49,060    58,525                      floorplan of the
+                                                                                              release flow
+Starting utilization                              52%             51.96%                      floorplan of the
+                                                                                              release flow
+Standard cells at global route (um2)              n/a             17,456                      run 14
+Utilization in layout                             about 54%       52.69% at placement,        run 14
+                                                                  56.41% at global route
+================================================  ==============  ==========================  ================
+
+The layout figures of run 14 stand on its own core of 270.43 um by 211.68 um (section 7.1), and its cell areas
+leave out the taps. The plan expected the downstream lane north of the buffer to be the densest part of the core
+(section 9).
 
 8.3 Interface timing
 --------------------
@@ -409,11 +657,12 @@ of the 524 bits of the ``mtx_*`` output register through a buffer tree within it
 8.4 Pin density
 ---------------
 
-The north edge carries 1,060 pins in 184 um. M5 has a 48 nm pitch and M7 64 nm, and the pins of each bus
-alternate between them. The ``tm_*`` pins take 7.0 pins per um. Their 268 M5 pins fit on every fifth track
-(64 um) and their 267 M7 pins on every fourth track (68 um), both inside the 76 um range. The ``cls_*`` pins take
-4.9 pins per um, and fit on every eighth M5 track and every sixth M7 track in 108 um. The south edge has the same
-figures for ``mtx_*`` and ``mrx_*``.
+The north edge carries 1,060 pins in the 207.8 um between the halos of the macro columns. M5 has a 48 nm pitch
+and M7 64 nm, and the pins of each bus alternate between them, so the pins on one layer stand two pin pitches
+apart. On the floorplan of the release flow the ``tm_*`` pins take 6.1 pins per um in 88.4 um, and their pins on
+one layer stand 0.33 um apart, 6.9 M5 tracks or 5.2 M7 tracks. The ``cls_*`` pins take 4.4 pins per um in
+119.4 um, and their pins on one layer stand 0.45 um apart, 9.5 M5 tracks or 7.1 M7 tracks. The south edge has
+the same ranges for ``mtx_*`` (525 pins) and ``mrx_*`` (522 pins).
 
 8.5 Upstream latency
 --------------------
@@ -517,7 +766,26 @@ with 2,084 macro pins on its walls.
 =============
 
 The RTL is frozen at commit eb01028. Later RTL changes need a reason from a report, a review or a failing test.
-The frozen RTL synthesizes to 118,585 cells (8,374 of them buffers) with 27,865 flops, and gives the outline of
-section 7.1. The last change before freeze reset ``cls_sop`` and ``cls_eop`` and held them low in idle cycles,
-after the four-state simulation found them unknown after reset. Coverage of lines and branches is part of the
-checks run on every landing.
+Without synthesis clock gating the frozen RTL synthesizes to 118,585 cells (8,374 of them buffers, 110,210 logic
+cells) with 27,865 flops (run 6). Its outline set the outline limit of section 7.1. The last change before freeze
+reset ``cls_sop`` and ``cls_eop`` and held them low in idle cycles, after the four-state simulation found them
+unknown after reset. Coverage of lines and branches is part of the checks run on every landing.
+
+One RTL change followed the freeze. It is given below.
+
+==========  ======================================================================================================
+Item        Change
+==========  ======================================================================================================
+Commit      04286e2
+RTL         ``test_bist_start`` starts a run on a rising edge (sampled low, then high) in place of its level. The
+            pin reads as high through reset, so a pin held high across reset or past the end of a run starts
+            nothing until it has been seen low.
+Reason      The interface specification asks for a rising edge (section 7.3), and the bench case
+            ``bist_pin_held``, which holds the pin high for 8,000 cycles, gave three runs on the level.
+Test        ``bist_pin_held`` gives one run (run 14).
+==========  ======================================================================================================
+
+The synthesis of the flow changed after the freeze. Synthesis clock gating is the default (section 3.3), and the
+synthesis without it stays available to the flow. The gated synthesis keeps the register copies of the RTL,
+leaves the port registers ungated and has every flop store its register value. Its netlist has 88,296 logic cells
+and 28,167 flops with 147 clock gates (run 14), and it gives the outline of section 7.1.
