@@ -29,7 +29,7 @@ $(STAMP_DIR)/%.sha: FORCE
 
 .PHONY: all libs synth floorplan scan pdn place cts grt route eco final gds scan-chains scan-sim fourstate \
  test-scan-sim test-fourstate clock-tree check-targets test-clock-tree test-check-targets \
-        own-checks own-tests signoff check-floorplan test-check-floorplan test-flow-guards tests \
+        own-checks own-tests signoff compare-model test-compare-model check-floorplan test-check-floorplan test-flow-guards tests \
         early place-report route-report layout-image function flow-ci ci clean views bench-test
 
 all: place check-floorplan
@@ -175,6 +175,48 @@ views: $(BUILD_DIR)/final.odb flow/timing_model.tcl flow/pin_order.tcl flow/mode
 	  if [ ! -s $(BUILD_DIR)/views/$$file ]; then echo "FAIL view $$file is missing or empty"; exit 1; fi; \
 	done
 	@echo "Views: $(words $(VIEW_FILES)) files in $(BUILD_DIR)/views"
+
+# The Liberty models against the block's own timing at its ports. Each corner
+# takes one session on the block and one on the model. It is a report, and
+# the views do not wait for it.
+MODEL_COMPARE_DIR ?= $(BUILD_DIR)/model_compare
+export MODEL_COMPARE_DIR
+
+compare-model: $(SLOW_LIBS) $(FAST_LIBS)
+	@mkdir -p $(MODEL_COMPARE_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner COMPARE_SIDE=block $(OPENROAD) flow/compare_model.tcl \
+	    > $(MODEL_COMPARE_DIR)/block_$$corner.log 2>&1 || { tail -3 $(MODEL_COMPARE_DIR)/block_$$corner.log; status=1; continue; }; \
+	  VIEW_CORNER=$$corner COMPARE_SIDE=model $(OPENROAD) flow/compare_model.tcl 2>&1 \
+	    | tee $(MODEL_COMPARE_DIR)/model_$$corner.log | grep -E '^(PASS|FAIL|FLOW FAIL|Table)' || status=1; \
+	done; \
+	exit $$status
+
+# The comparison must fail on a slow model whose tm_valid setup (data rising)
+# is 20 ps later than written, naming that figure. It reuses the block figures
+# of compare-model.
+MODEL_FAULT_DIR := $(MODEL_COMPARE_DIR)/fault
+
+test-compare-model:
+	@mkdir -p $(MODEL_FAULT_DIR)
+	cp $(MODEL_COMPARE_DIR)/block_ss.tsv $(MODEL_COMPARE_DIR)/wrapper_ss.v $(MODEL_FAULT_DIR)/
+	awk 'index($$0, "pin(\"tm_valid\")") {pin = 1} pin && /setup_rising/ {setup = 1} \
+	  setup && /values\(/ {split($$0, part, "\""); $$0 = part[1] "\"" sprintf("%.5f", part[2] + 20) "\"" part[3]; \
+	  pin = 0; setup = 0} {print}' $(BUILD_DIR)/views/$(DESIGN)_ss.lib > $(MODEL_FAULT_DIR)/$(DESIGN)_ss.lib
+	@diff $(BUILD_DIR)/views/$(DESIGN)_ss.lib $(MODEL_FAULT_DIR)/$(DESIGN)_ss.lib || true
+	@if VIEW_CORNER=slow COMPARE_SIDE=model MODEL_COMPARE_DIR=$(MODEL_FAULT_DIR) \
+	    MODEL_COMPARE_LIB=$(MODEL_FAULT_DIR)/$(DESIGN)_ss.lib $(OPENROAD) flow/compare_model.tcl \
+	    > $(MODEL_FAULT_DIR)/model_slow.log 2>&1; then \
+	  echo "FAIL shifted_setup: the comparison passed"; \
+	  exit 1; \
+	fi; \
+	if ! grep -q "^FAIL model_difference tm_valid setup_rise " $(MODEL_FAULT_DIR)/model_slow.log; then \
+	  echo "FAIL shifted_setup: the comparison did not report tm_valid setup_rise"; \
+	  exit 1; \
+	fi; \
+	grep "^FAIL model_difference tm_valid " $(MODEL_FAULT_DIR)/model_slow.log; \
+	echo "PASS shifted_setup: caught as tm_valid setup_rise"
 
 # ------------------------------------------------------------------------------
 # Checks
