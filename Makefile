@@ -437,4 +437,4 @@ ci: function flow-ci
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(BUILD_DIR)/*.odb $(BUILD_DIR)/tests \
-	  $(BUILD_DIR)/views $(BUILD_DIR)/timing_model $(BUILD_DIR)/*.def $(BUILD_DIR)/*.gds $(DFT_DIR)
+	  $(BUILD_DIR)/views $(BUILD_DIR)/timing_model $(BUILD_DIR)/model_compare $(BUILD_DIR)/*.def $(BUILD_DIR)/*.gds $(DFT_DIR)

@@ -93,3 +93,4 @@ The area is the placed standard-cell area without taps and macros. The records f
 * Run 13 (the frozen netlist from a clean build to GDS, and the whole sign-off run): ``r13_whole_signoff.rst``
 * Run 14 (the clock-gated netlist beside the frozen one through the tree, and a trial to the sign-off run):
   ``r14_gated_layout.rst``
+* Run 14, timing model against the block at its ports: ``r14_timing_model.rst``
