@@ -45,8 +45,10 @@ if {$parasitics eq "spef"} {
 # ------------------------------------------------------------------------------
 
 # The model is written from a copy of the functional constraints without
-# set_driving_cell. write_timing_model would otherwise count the clock port's
-# driver into every arc, and the chip top adds its own driver again.
+# set_driving_cell and set_load. write_timing_model would otherwise count the
+# clock port's driver into every arc and the 5 fF port loads into the port
+# arcs (clock to output up to 9.4 ps late at SS in run 14), and the chip top
+# adds its own drivers and loads again.
 set sdc_dir $build_dir/timing_model
 file mkdir $sdc_dir
 set sdc_files {}
@@ -61,7 +63,7 @@ foreach source_file $::env(FUNC_SDC) {
   foreach line $lines {
     append command $line "\n"
     if {![info complete $command] || [regexp {(^|[^\\])(\\\\)*\\$} $line]} continue
-    if {[regexp {^\s*set_driving_cell\M} $command]} {
+    if {[regexp {^\s*(set_driving_cell|set_load)\M} $command]} {
       incr dropped
     } else {
       append kept $command
@@ -76,7 +78,7 @@ foreach source_file $::env(FUNC_SDC) {
   close $handle
   lappend sdc_files $copy_file
 }
-puts "Constraints: set_driving_cell left out $dropped times from $::env(FUNC_SDC)"
+puts "Constraints: set_driving_cell and set_load left out $dropped times from $::env(FUNC_SDC)"
 
 # ------------------------------------------------------------------------------
 # Libraries, database and parasitics
@@ -141,7 +143,7 @@ foreach file $sdc_files {
 }
 set_propagated_clock [all_clocks]
 
-# A driver set in any other form than a plain command would survive the copy
+# A driver or load set in any other form than a plain command would survive the copy
 set written_sdc $sdc_dir/written_$tag.sdc
 write_sdc -no_timestamp $written_sdc
 set handle [open $written_sdc]
@@ -149,6 +151,9 @@ set written [read $handle]
 close $handle
 if {[string match "*set_driving_cell*" $written]} {
   fail "the constraints still set a driving cell, see $written_sdc"
+}
+if {[string match "*set_load*" $written]} {
+  fail "the constraints still set a port load, see $written_sdc"
 }
 
 # ------------------------------------------------------------------------------
