@@ -183,6 +183,11 @@ views: $(BUILD_DIR)/final.odb flow/timing_model.tcl flow/pin_order.tcl flow/mode
 MODEL_COMPARE_DIR ?= $(BUILD_DIR)/model_compare
 export MODEL_COMPARE_DIR
 
+# Timing model comparison: interfaces by port prefix, tolerance in ps. Kept
+# here, since every stage's stamp covers flow/config.mk.
+export MODEL_COMPARE_PREFIXES := tm_ cls_ mtx_ mrx_ test_
+export MODEL_TOLERANCE        := 5
+
 compare-model: $(SLOW_LIBS) $(FAST_LIBS)
 	@mkdir -p $(MODEL_COMPARE_DIR)
 	@status=0; \

@@ -20,9 +20,8 @@ Release 1.0 is built from the clock-gated netlist. The verdict of its sign-off r
 -----------
 
 The block is a rectangle with its long edges north and south. Its outline follows from the clock-gated netlist at
-52% starting utilization (specification, section 7.1). The outline of the release netlist is open until the
-release run. Run 14's netlist, whose flops could store the inverse of their register bit, gave a die of 274.75 um
-by 216.00 um (59,346 um2).
+52% starting utilization (specification, section 7.1). For the release netlist the floorplan stage gives a core
+of 276.48 um by 211.68 um and a die of 280.80 um by 216.00 um (60,653 um2, aspect 1.30), in run 15.
 
 The core stands 2.16 um inside the die on every side (``CORE_MARGIN`` in ``flow/config.mk``). The die is within
 the outline limit of 64,826 um2 in the limits file, which was set from the netlist without
@@ -97,8 +96,8 @@ The static IR-drop analysis assumes flip-chip bumps on a 50 um grid for each rai
 die centre, and the ``VSS`` grid is offset from it by 25 um in both directions. Each bump is a 16 um square pad,
 and it feeds every M9 strap of its rail under the pad at three points 6 um apart along the strap
 (``scripts/power_sources.tcl``). The script writes these feed points into ``signoff/chilaw_mtu_power.toml`` from
-the power grid database of ``make pdn``. For the release outline it gives
-(open until the release run: bumps and feed points on VDD and VSS, from make pdn and scripts/power_sources.tcl).
+the power grid database of ``make pdn``. For the release outline it gives 25 ``VDD`` bumps with 195 feed points
+and 24 ``VSS`` bumps with 216 feed points (run 15).
 
 The chip's bump map must match this grid over each instance. Where it cannot, the feed points must be written
 from the chip's own bump positions and the analysis run again.
@@ -277,10 +276,11 @@ Functional constraints         ``views/chilaw_mtu.sdc``                    ``mak
 Timing model at SS             ``views/chilaw_mtu_ss.lib``                 ``make views``
 Timing model at FF             ``views/chilaw_mtu_ff.lib``                 ``make views``
 Pin order                      ``views/chilaw_mtu_pin_order.csv``          ``make views``
-Scan chain definitions         ``views/chilaw_mtu.scan_chains``            ``make scan-chains``
+Constraints of each mode       ``views/chilaw_mtu_func.sdc`` and so on     ``make views``
+Scan chain definitions         ``views/chilaw_mtu.scan_chains``            ``make views``
 =============================  ==========================================  =====================
 
-The constraints of each mode are kept in the repository (section 8.3), and the bump feed points in
+``make views`` stops when any of these files is missing or empty. The bump feed points are kept in
 ``signoff/chilaw_mtu_power.toml`` (section 3.2).
 
 8.2 Timing models
@@ -291,9 +291,9 @@ The constraints of each mode are kept in the repository (section 8.3), and the b
 because with both corners loaded the fast model took the clock-to-output times of the slow corner.
 
 A model is written from the final database, the final SPEF and a copy of the functional constraints from which
-every ``set_driving_cell`` is left out. With the driver in place the model would count the clock port's driver
-into every arc, and the chip top adds its own driver again. The script reads the constraints back and stops if a
-driving cell survived. It also stops if the SPEF is missing, is older than the database, or leaves a driver with
+every ``set_driving_cell`` and ``set_load`` is left out. With them in place the model would count the clock
+port's driver into every arc and the 5 fF port loads into the port arcs, and the chip top adds its own drivers
+and loads again. The script reads the constraints back and stops if a driving cell or a port load survived. It also stops if the SPEF is missing, is older than the database, or leaves a driver with
 a load unannotated (``flow/timing_model.tcl``). The clock is propagated, and the budgets are set against the
 register nearest the mean arrival, so the arcs count from the ``clk`` pin and contain the tree.
 
@@ -363,8 +363,10 @@ without a file when it does not find exactly 16 chains, a chain is broken, two c
 flop is on no chain, the lengths lie more than 10% apart, or a flop's scan enable or shift clock does not come
 from its port. The header gives the clock, the shift period, and the values of ``test_scan_en`` and
 ``test_mode``. Each chain then gives its scan input, scan output, length and parity, and one line for each flop in
-shift order with its position, its parity and its netlist name. The parity of a flop is the count of inversions,
-modulo 2, between the scan input port and the flop's scan input pin.
+shift order with its position, its parity, what it stores and its netlist name. The parity of a flop is the count
+of inversions, modulo 2, between the scan input port and the flop's scan input pin. Every flop of the release
+netlist stores its register value (``value``), with an inverter behind its ``QN``, so a bit at a flop's scan
+input is the register's value.
 
 9 Known limits
 ==============
@@ -374,9 +376,10 @@ by 10% early and late in place of 5% (``constraints/chilaw_mtu.sdc``), and both 
 typical macro timing. Every figure that rests on them is an estimate. These include the session lookup and the
 paths through the BIST multiplexers, macro hold, the model arcs that reach a macro, the IR drop and the power.
 
-The flops of the clock-gated netlist store either the register value or its inverse, chosen for each register
-copy chain in synthesis (run 11 record). The scan chain definitions give the inversions along each chain but not
-the polarity of each flop, so patterns written as register values need that polarity from the netlist.
+Each model has one clock-to-output arc for each output, written from the latest arrival. The block's earliest
+arrival at an output lies below it (run 15, section 8 of its record), so a chip-top hold check on a block output
+that reads the FF model is optimistic by up to that difference and must keep it as margin. The models' setup and
+hold arcs of the inputs equal the block's own figures without derates, and OpenSTA applies no derate to them.
 
 The timing models cover the ``func`` mode only, and the constraints of ``shift`` and ``mbist`` need the sign-off
 command's SDC helper (section 8.3).

@@ -109,11 +109,3 @@ export ECO_SLEW_MARGIN    := 5
 # its neighbours' threshold voltage, so every flavour is listed (DPL-0050).
 FILL_NAMES := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 export FILL_CELLS := $(foreach vt,$(VT_TAGS),$(foreach name,$(FILL_NAMES),$(name)_ASAP7_75t_$(vt)))
-
-# ------------------------------------------------------------------------------
-# Views
-# ------------------------------------------------------------------------------
-
-# Timing model comparison: interfaces by port prefix, tolerance in ps
-export MODEL_COMPARE_PREFIXES := tm_ cls_ mtx_ mrx_ test_
-export MODEL_TOLERANCE        := 5

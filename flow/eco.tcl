@@ -263,8 +263,11 @@ while {$round < $rounds} {
   # Slew, capacitance and fanout
   repair_design_with_test_pins $::env(ECO_SLEW_MARGIN)
 
-  # Setup
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  # Setup. Removing a buffer merges two nets, and the incremental global route
+  # then looks for a segment at the pin of the removed buffer in guides that
+  # the detailed route has changed: it stopped there (GRT-0703) in the mbist
+  # repair of run 14 and in the functional repair of run 15.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
   puts [format "Round %d after setup repair: worst setup %.1f ps" $round [worst_slack -max]]
 
   # Hold at every corner, scan shift paths included
@@ -285,7 +288,7 @@ while {$round < $rounds} {
       puts [format "Round %d in %s: met after the functional repair (setup %.1f ps, hold %.1f ps)" \
         $round $mode $mode_setup $mode_hold]
     } elseif {[catch {
-      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
       if {$::env(ECO_HOLD)} {
         repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
       }
