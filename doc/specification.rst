@@ -142,17 +142,18 @@ Registers within four logic levels of a port  Port budgets count from the mean c
 The same synthesis keeps the register copies of the RTL (the ``*_copy`` registers and those marked keep) as flops
 of their own, because each copy serves one slice or macro of a wide select. Every flop stores its register value,
 with an inverter behind its ``QN``, so that the netlist matches the RTL from equal start states and a scan pattern
-loads register values. The netlist of the flow is summed up below (run 14).
+loads register values. The netlist of the flow is summed up below. The count of ungated port registers is not in
+the logs of run 15 and is taken from run 14.
 
-=============================  ========================
-Figure                         Value
-=============================  ========================
-Logic cells                    88,296
-Flops                          28,167
-Inverters                      19,432
-Clock gates                    147, 15 of them RTL gates
-Port registers left ungated    2,123
-=============================  ========================
+=============================  ==========================  ======
+Figure                         Value                       Run
+=============================  ==========================  ======
+Logic cells                    88,296                      run 15
+Flops                          28,167                      run 15
+Inverters                      19,432                      run 15
+Clock gates                    147, 15 of them RTL gates   run 15
+Port registers left ungated    2,123                       run 14
+=============================  ==========================  ======
 
 Before the clock tree every gate is replaced by clones, each of which drives at most 16 of its registers within
 40 um, and each clone takes the place of a leaf buffer of the tree (section 7.6). The clones are LVT ``ICGx1``,
@@ -295,19 +296,20 @@ reset synchronizer. Every scan port has a port buffer beside its pin (section 7.
 frees ``test_scan_en``, so that the shift paths are repaired with the functional ones.
 
 The scan chain definitions are traced from the final layout and list every flop with its stored polarity, which is
-the register value for every flop of the flow's netlist. The chains of the clock-gated netlist are given below
-(run 14).
+the register value for every flop of the flow's netlist. The chains of the clock-gated netlist are given below.
+Run 15 has not yet classed its hold cells or simulated scan shift on its final netlist, and those two rows are
+from run 14.
 
-==============================================  ===============================================================
-Figure                                          Value
-==============================================  ===============================================================
-Flops                                           28,167
-Chain length                                    1,760 to 1,761 flops
-One load at 100 MHz                             17.6 us
-Clock leaf crossings on the chains              19,749 before the reorder, 2,977 after
-Hold cells on scan inputs after the tree        482 (6,792 with the earlier tree and no reorder)
-Scan shift simulation of the final netlist      Pass, every chain
-==============================================  ===============================================================
+==============================================  ====================================================  ======
+Figure                                          Value                                                 Run
+==============================================  ====================================================  ======
+Flops                                           28,167                                                run 15
+Chain length                                    1,760 to 1,761 flops                                  run 15
+One load at 100 MHz                             17.6 us                                               run 15
+Clock leaf crossings on the chains              19,680 before the reorder, 2,948 after                run 15
+Hold cells on scan inputs after the tree        482 (6,792 with the earlier tree and no reorder)      run 14
+Scan shift simulation of the final netlist      Pass, every chain                                     run 14
+==============================================  ====================================================  ======
 
 7 Floorplan
 ===========
@@ -320,7 +322,7 @@ counted with the scan flops that replace the synthesized flops, plus the macro a
 is a whole number of 2.16 um steps (eight rows and 45 M4 tracks), taken on whichever side of the exact height
 brings the aspect nearer 1.3. The width is then rounded up to a step of 0.432 um, so the core is never smaller
 than the rule asks. The core stands 2.16 um inside the die on every side. The clock-gated netlist of the flow
-gives the outline below (floorplan of the release flow).
+gives the outline below (run 15).
 
 =========  ==========  ===========  ==========  ======
 Outline    Width (um)  Height (um)  Area (um2)  Aspect
@@ -330,13 +332,13 @@ Die        280.80      216.00       60,653      1.300
 =========  ==========  ===========  ==========  ======
 
 The netlist has 15,757 um2 of standard cells with the scan flops and 14,651 um2 of macros, so the core starts at
-51.96% utilization (floorplan of the release flow).
+51.96% utilization (run 15).
 
 The frozen netlist without synthesis clock gating (section 10) gave a core of 284.26 um by 220.32 um and a die of
 288.58 um by 224.64 um (run 6). That die sets the outline limit of the sign-off goals, 64,826 um2, and the die of
-the release flow lies 6.4% below it. Run 14 laid out a clock-gated netlist whose flops could store the inverse of
-their register bit, on a core of 270.43 um by 211.68 um. Its height had been rounded up, which gave an aspect of
-1.278, outside the 1.3 +- 0.02 of the floorplan check. The height step is now chosen as above.
+run 15 lies 6.4% below it. Run 14 laid out a clock-gated netlist whose flops could store the inverse of their
+register bit, on a core of 270.43 um by 211.68 um. Its height had been rounded up, which gave an aspect of 1.278,
+outside the 1.3 +- 0.02 of the floorplan check. The height step is now chosen as above.
 
 7.2 Macro placement
 -------------------
@@ -358,7 +360,7 @@ Clamp table     One column of four at the east edge                           R0
 Macros keep a 2 um halo. The columns of four start under the north edge of the core, and their macros stand on a
 47.52 um pitch, which is the macro height with both halos rounded up to the 2.16 um step. The floorplan script
 rounds each position to the row and track grid. The macros stand at the positions below, in die coordinates
-(floorplan of the release flow).
+(run 15).
 
 =============================  ==================  ==================
 Macros                         x (um)              y (um)
@@ -385,7 +387,7 @@ holding register, write select and sideband array lie north of the block. The do
 shifter fill the lane between the session columns and the north pins, above the buffer. The upstream delay line
 runs from the ``mrx_*`` registers in the south to the ``cls_*`` registers in the north, and the scanner lies
 beside the clamp column. The bus registers are fixed in a band of rows under their pins during global placement
-and freed again for legalization and repair. No placement blockage is set, and global route of run 14 left no
+and freed again for legalization and repair. No placement blockage is set, and global route of run 15 left no
 overflow.
 
 7.4 Pins
@@ -506,20 +508,22 @@ at FF with 5 ps beyond the uncertainty. The project's own script measures the sl
 insertion delay and the skew on the final layout in every mode and corner.
 
 The plan aims at about 30 ps of skew at SS on extracted wires. The tree of the clock-gated netlist gave the
-figures below (run 14). The range over all registers on extracted wires is above that aim, and which register
-groups set it was not traced. The arrival of gated against ungated registers was not reported apart.
+figures below. Run 15 has not been extracted yet, and its logs give no mean arrival or spread, so its one row is
+the hold cell count and the other rows are from run 14. The range of run 14 over all registers on extracted
+wires is above that aim, and which register groups set it was not traced. The arrival of gated against ungated
+registers was not reported apart.
 
-=========================================  ===============================  ==================
-Figure                                     Value                            Wires
-=========================================  ===============================  ==================
-Mean register arrival, SS                  416.6 ps                         Placement estimate
-Spread, 1st to 99th percentile, SS         22.2 ps                          Placement estimate
-Hold cells added at the tree               9,311                            Placement estimate
-Register latency, SS                       381.8 to 427.4 ps (45.6 ps)      Extracted
-Register latency, FF                       239.4 to 265.5 ps (26.1 ps)      Extracted
-Spread at the 1,096 port registers, SS     25.4 ps                          Extracted
-Worst slew at a pin of the tree, SS        57.2 ps, no pin over 60 ps       Extracted
-=========================================  ===============================  ==================
+=========================================  ===============================  ==================  ======
+Figure                                     Value                            Wires               Run
+=========================================  ===============================  ==================  ======
+Mean register arrival, SS                  416.6 ps                         Placement estimate  run 14
+Spread, 1st to 99th percentile, SS         22.2 ps                          Placement estimate  run 14
+Hold cells added at the tree               9,070                            Placement estimate  run 15
+Register latency, SS                       381.8 to 427.4 ps (45.6 ps)      Extracted           run 14
+Register latency, FF                       239.4 to 265.5 ps (26.1 ps)      Extracted           run 14
+Spread at the 1,096 port registers, SS     25.4 ps                          Extracted           run 14
+Worst slew at a pin of the tree, SS        57.2 ps, no pin over 60 ps       Extracted           run 14
+=========================================  ===============================  ==================  ======
 
 8 Budgets
 =========
@@ -562,7 +566,7 @@ and 73,488 with it (run 11). The planned size was therefore corrected to 75,000 
 synthesis clock gating, and the ceiling in the sign-off limits is twice that figure. The table above is kept as
 the first estimate by unit.
 
-The netlist of the flow has 88,296 logic cells (run 14), 18% above the corrected size and well inside the
+The netlist of the flow has 88,296 logic cells (run 15), 18% above the corrected size and well inside the
 ceiling of 150,000. The steps from the trial netlist of run 11 are given below. Logic cells are counted without
 buffers and ties.
 
@@ -571,7 +575,7 @@ Netlist                                                             Logic cells 
 ==================================================================  ===========  ======
 Clock gating, register copies merged                                73,488       run 11
 Copies kept, port registers ungated, either flop polarity           74,919       run 14
-Every flop stores its register value                                88,296       run 14
+Every flop stores its register value                                88,296       run 15
 ==================================================================  ===========  ======
 
 A flop that stores the inverse of its register bit needs no inverter behind its ``QN``, and the choice saved
@@ -581,8 +585,9 @@ check, so every flop now stores its register value (run 14).
 Layout adds cells that synthesis does not count. The plan budgeted about 16,000 cells and 1,100 um2 for them. The
 1,944 macro inputs need 50 ps of hold at every corner and could take up to five delay cells each (up to 9,700),
 scan shift hold repair was taken at about one cell for every four flops (about 5,000), and the clock tree at about
-1,200 buffers. Run 14 grew from 80,102 synthesized cells to 97,581 after the clock tree, about 17,500 cells. Its
-hold cells at the tree are compared with the plan below, classed by the first endpoint behind them.
+1,200 buffers. Run 15 grew from 94,062 synthesized cells to 108,776 after the clock tree, about 14,700 cells,
+with 9,070 hold cells at the tree. These have not been classed yet, so the hold cells of run 14 are compared with
+the plan below, classed by the first endpoint behind them.
 
 ===============================================  ===============  ======
 Hold cells                                       Plan             Run 14
@@ -595,8 +600,8 @@ Through logic                                    not budgeted     1,779
 Total                                            about 14,700     9,311
 ===============================================  ===============  ======
 
-The rest of the growth is the port buffers (2,147 in run 14, two of them on the supply ports, which the flow now
-skips), the clock tree with its clones, and the buffers of electrical and setup repair.
+The rest of the growth is the port buffers (2,145 in run 15), the clock tree with its clones, and the buffers of
+electrical and setup repair.
 
 8.2 Area
 --------
@@ -616,25 +621,21 @@ from ``DFFHQNx1`` (0.29 um2) to ``SDFHx1`` (0.36 um2) about 1,460 um2 more at 20
 (9,400 + 1,460 + 14,651) / 0.52, about 49,060 um2, and layout growth of 1,100 um2 would raise utilization from 52%
 to about 54%. The design as built is compared with these figures below.
 
-================================================  ==============  ==========================  ================
-Figure                                            Plan            As built                    Source
-================================================  ==============  ==========================  ================
-Standard cells after synthesis (um2)              about 9,400     13,704                      floorplan of the
-                                                                                              release flow
-Standard cells with the scan flops (um2)          about 10,860    15,757                      floorplan of the
-                                                                                              release flow
-Core (um2)                                        about 49,060    58,525                      floorplan of the
-                                                                                              release flow
-Starting utilization                              52%             51.96%                      floorplan of the
-                                                                                              release flow
-Standard cells at global route (um2)              n/a             17,456                      run 14
-Utilization in layout                             about 54%       52.69% at placement,        run 14
-                                                                  56.41% at global route
-================================================  ==============  ==========================  ================
+================================================  ==============  ==========================  ======
+Figure                                            Plan            As built                    Run
+================================================  ==============  ==========================  ======
+Standard cells after synthesis (um2)              about 9,400     13,704                      run 15
+Standard cells with the scan flops (um2)          about 10,860    15,757                      run 15
+Core (um2)                                        about 49,060    58,525                      run 15
+Starting utilization                              52%             51.96%                      run 15
+Standard cells at global route (um2)              n/a             17,978                      run 15
+Utilization in layout                             about 54%       52.56% at placement,        run 15
+                                                                  56.08% at global route
+================================================  ==============  ==========================  ======
 
-The layout figures of run 14 stand on its own core of 270.43 um by 211.68 um (section 7.1), and its cell areas
-leave out the taps. The plan expected the downstream lane north of the buffer to be the densest part of the core
-(section 9).
+The layout figures stand on the core of section 7.1. Their cell areas leave out the taps (about 190 um2), which
+the utilization in layout counts. The plan expected the downstream lane north of the buffer to be the densest
+part of the core (section 9).
 
 8.3 Interface timing
 --------------------
@@ -788,4 +789,4 @@ Test        ``bist_pin_held`` gives one run (run 14).
 The synthesis of the flow changed after the freeze. Synthesis clock gating is the default (section 3.3), and the
 synthesis without it stays available to the flow. The gated synthesis keeps the register copies of the RTL,
 leaves the port registers ungated and has every flop store its register value. Its netlist has 88,296 logic cells
-and 28,167 flops with 147 clock gates (run 14), and it gives the outline of section 7.1.
+and 28,167 flops with 147 clock gates (run 15), and it gives the outline of section 7.1.
