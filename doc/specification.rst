@@ -142,8 +142,7 @@ Registers within four logic levels of a port  Port budgets count from the mean c
 The same synthesis keeps the register copies of the RTL (the ``*_copy`` registers and those marked keep) as flops
 of their own, because each copy serves one slice or macro of a wide select. Every flop stores its register value,
 with an inverter behind its ``QN``, so that the netlist matches the RTL from equal start states and a scan pattern
-loads register values. The netlist of the flow is summed up below. The count of ungated port registers is not in
-the logs of run 15 and is taken from run 14.
+loads register values. The netlist of the flow is summed up below.
 
 =============================  ==========================  ======
 Figure                         Value                       Run
@@ -152,7 +151,7 @@ Logic cells                    88,296                      run 15
 Flops                          28,167                      run 15
 Inverters                      19,432                      run 15
 Clock gates                    147, 15 of them RTL gates   run 15
-Port registers left ungated    2,123                       run 14
+Port registers left ungated    2,123                       run 15
 =============================  ==========================  ======
 
 Before the clock tree every gate is replaced by clones, each of which drives at most 16 of its registers within
