@@ -10,8 +10,9 @@ block at 1.2 GHz with 16 SRAM macros, and the chip carries twelve instances of i
 the behaviour at the ports are given in the Chilaw-MTU interface specification, and the floorplan, clocking and
 budgets in the Chilaw-MTU specification.
 
-Release 1.0 is built from the clock-gated netlist. The verdict of its sign-off run is
-(open until the release run: SIGNOFF PASS or FAIL and the open items of signoff/pending, from make signoff).
+The figures below come from the final layout of run 15, the release run of the clock-gated netlist, and its views.
+That layout is not signed off: its sign-off run missed setup by 28.4 ps at SS, hold by 4.8 ps at FF and the slew
+limit on 6 pins, as listed in signoff/pending, so release 1.0 has not been built.
 
 2 Outline and pins
 ==================
@@ -31,16 +32,16 @@ synthesis clock gating. No pin stands on the east edge.
 ---------------
 
 Each interface keeps its prefix on one edge. The pin groups are listed below, with the counts of the port list in
-section 2 of the interface specification and the ranges of the pin order view.
+section 2 of the interface specification and the ranges of the pin order view of run 15 (pin centres, um).
 
 ==============================  =====  =====  ==========================================================  ======
 Group                           Edge   Pins   x range (um)                                                Layers
 ==============================  =====  =====  ==========================================================  ======
-``tm_*``                        north  535    open                                                        M5, M7
-``cls_*``                       north  525    open                                                        M5, M7
-``mtx_*``                       south  525    open                                                        M5, M7
-``mrx_*``                       south  522    open                                                        M5, M7
-``test_*``, ``clk``, ``rst_n``  west   39     whole core height                                           M6, M4
+``tm_*``                        north  535    52.044 to 140.316                                           M5, M7
+``cls_*``                       north  525    140.508 to 259.692                                          M5, M7
+``mtx_*``                       south  525    52.092 to 140.316                                           M5, M7
+``mrx_*``                       south  522    140.508 to 259.664                                          M5, M7
+``test_*``, ``clk``, ``rst_n``  west   39     y from 4.860 to 211.152                                     M6, M4
 ==============================  =====  =====  ==========================================================  ======
 
 No pin stands over a macro column. The ``tm_*`` and ``mtx_*`` pins run from the halo of the session table columns
@@ -111,8 +112,9 @@ and 4 mW for each ``fakeram7_64x256``, 40 mW in all (specification, section 7.5)
 bumps and any chip-level distribution above the M9 feed points is not part of that figure and adds to it, so the
 chip's share is its total budget less the block's 2%.
 
-The release layout gives (open until the release run: worst static drop on VDD and VSS, from make signoff (ir)) at a block power of
-(open until the release run: total power, from make signoff (power)). Both rest on the assumed macro power and are estimates.
+The final layout of run 15 gives a worst static drop of 1.58% on ``VDD`` and 1.39% on ``VSS`` (sign-off's
+``ir`` check) at a block power of POWER_TOTAL mW (sign-off's ``power`` check). Both rest on the assumed macro power
+and are estimates.
 
 4 Clock
 =======
@@ -121,7 +123,7 @@ The release layout gives (open until the release run: worst static drop on VDD a
 ------------------
 
 There is one clock, ``clk``, and one clock domain. The clock enters at the middle of the west edge (section 2.2),
-at y = (open until the release run: y of the clk pin, from make views) um. A ``BUFx16f_ASAP7_75t_L`` beside the pin drives the wire into
+at y = 107.984 um on M6 (pin order view of run 15). A ``BUFx16f_ASAP7_75t_L`` beside the pin drives the wire into
 the block, because the outside driver alone reached the first tree buffer over 89 um with 63.1 ps of slew (run 5
 and run 7 records). A trunk takes the
 clock to a root buffer at the core centre, and the tree reaches the registers in clusters of up to 20 within
@@ -139,17 +141,17 @@ delay and the slew at the pin buffer beyond the figures below.
 The port budgets count from the mean clock arrival at the block's registers (section 5). The chip-level tree
 must therefore treat the ``clk`` pin of each instance as a sink whose insertion delay is that mean arrival, so
 that the block's registers and the chip top's registers at its interfaces are clocked together. The figures of
-the release layout are listed below.
+the final layout of run 15 are listed below, from ``make clock-tree`` and the models of ``make views``.
 
 =========================================  ==================================================================
 Figure                                     Value
 =========================================  ==================================================================
-Mean arrival at the registers, SS          open
-Mean arrival at the registers, FF          open
-Spread at the port registers, SS and FF    open
-Skew over all registers, SS                open
-Clock tree path in the SS model            open
-Clock tree path in the FF model            open
+Mean arrival at the registers, SS          389.7 ps
+Mean arrival at the registers, FF          244.9 ps
+Spread at the port registers, SS and FF    35.0 ps and 23.8 ps
+Skew over all registers, SS                48.1 ps (365.5 to 413.6 ps)
+Clock tree path in the SS model            307.7 to 397.2 ps (minimum and maximum, both edges)
+Clock tree path in the FF model            199.0 to 248.9 ps (minimum and maximum, both edges)
 =========================================  ==================================================================
 
 The Liberty models carry the insertion delay as the minimum and maximum clock tree path of ``clk``, which a
@@ -231,8 +233,7 @@ constraint set of its own, and the ``mbist`` mode times those settings at 833 ps
 
 Every flop is a scan flop, and the block has 16 chains. Chain ``i`` runs from ``test_scan_in[i]`` to
 ``test_scan_out[i]`` and shifts on the rising edge of ``clk`` in ``shift``. The chain lengths lie within 10% of
-each other. The release layout gives (open until the release run: shortest and longest chain in flops, from make scan-chains), so one
-load takes that length times 10 ns. The scan chain definitions (section 8.5) list every chain's flops in shift
+each other. The final layout of run 15 gives chains of 1,760 and 1,761 flops, so one load takes 17.61 us. The scan chain definitions (section 8.5) list every chain's flops in shift
 order. ``make scan-sim`` shifts a pattern through every chain of the final netlist in Icarus.
 
 7.3 Memory BIST
@@ -302,18 +303,25 @@ modes meet the same port budgets in the block's sign-off run, and a chip top tha
 netlist, the SPEF and the constraints of those modes. The worst arcs of the release models are listed below.
 They rest on the typical-only macro views and are estimates.
 
-=======================  ======  ===========================================================================
-Interface                Model   Worst arcs
-=======================  ======  ===========================================================================
-``tm_*``                 SS      open
-``tm_*``                 FF      open
-``cls_*``                SS      open
-``cls_*``                FF      open
-``mtx_*`` and ``mrx_*``  SS      open
-``mtx_*`` and ``mrx_*``  FF      open
-``test_*``               SS      open
-``test_*``               FF      open
-=======================  ======  ===========================================================================
+=======================  ======  ====================================================================
+Interface                Model   Largest setup, largest hold, latest clock to output (ps)
+=======================  ======  ====================================================================
+``tm_*``                 SS      -162.1, 256.6, 489.4
+``tm_*``                 FF      -131.2, 181.2, 295.5
+``cls_*``                SS      -198.2, 240.1, 569.6
+``cls_*``                FF      -146.7, 173.4, 321.8
+``mtx_*`` and ``mrx_*``  SS      -1.6, 276.5, 600.5
+``mtx_*`` and ``mrx_*``  FF      -17.6, 180.4, 351.8
+``test_*``               SS      -122.4, 266.4, 616.5
+``test_*``               FF      -94.8, 184.4, 363.6
+=======================  ======  ====================================================================
+
+The figures are taken over the 59 ports that ``make compare-model`` compares (every single-bit port of each
+interface and the lowest, middle and highest bit of each bus), from the models of run 15. Setup and hold count
+from the ``clk`` pin, so a negative setup lets data arrive after the edge. ``make compare-model`` found the
+models' setup, hold and latest clock to output equal to the block's own figures on these ports to 0.01 ps. The
+block's earliest clock to output lies 20.3 to 28.4 ps below the model's arc at SS and 10.9 to 14.8 ps below it at
+FF (section 9).
 
 8.3 Constraints
 ---------------

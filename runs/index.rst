@@ -74,6 +74,20 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
 14   b06b2b8     detailed route   24              -39.4    n/a      -2.1    n/a       0      n/a        n/a
                  (gated netlist,
                  extracted)
+15   b146452     detailed         24              +4.3     0        +4.6    n/a       n/a    95,307     15,918
+                 placement
+15   b146452     clock tree       24              +1.6     0        +3.1    n/a       n/a    108,776    17,653
+15   b146452     global route     24              -25.4    -351.7   +0.3    0         n/a    109,925    17,978
+15   b146452     detailed route   24              -27.8    n/a      -4.6    n/a       0      n/a        n/a
+                 (extracted)
+15   cadbbae     ECO round 1      24              -11.4    n/a      -2.9    n/a       1,164  n/a        n/a
+                 (extracted,
+                 stopped)
+15   cadbbae     sign-off run     24              -28.4    -224.3   -4.8    n/a       0      n/a        n/a
+                 (final layout
+                 without ECO
+                 repair,
+                 extracted)
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.
@@ -94,3 +108,4 @@ The area is the placed standard-cell area without taps and macros. The records f
 * Run 14 (the clock-gated netlist beside the frozen one through the tree, and a trial to the sign-off run):
   ``r14_gated_layout.rst``
 * Run 14, timing model against the block at its ports: ``r14_timing_model.rst``
+* Run 15 (the release run of the clock-gated netlist): ``r15_release.rst``
