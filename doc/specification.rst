@@ -450,15 +450,16 @@ pitch in both directions. Each bump is a 16 um square pad and is given to sign-o
 strap of its rail that runs under the pad. The feed points are written from the grid of the release floorplan.
 The macros draw 40 mW (2 mW for each ``fakeram_256x64`` and 4 mW for each ``fakeram7_64x256``). The buffer block
 carries 16 mW on about 9,760 um2, about 1.64 W/mm2 against 0.68 W/mm2 for all the macros over the core of
-section 7.1. The static drop limit is 2% on each rail. The figures of the gated netlist are given below (run 14).
-They rest on the assumed macro power and are estimates.
+section 7.1. The static drop limit is 2% on each rail. The figures of the gated netlist are given below, from
+sign-off's ``ir`` and ``power`` checks on the final layout of run 15 (run 14 for the hotspot positions). They rest
+on the assumed macro power and are estimates.
 
 ===========================  ===============================================================
 Figure                       Value
 ===========================  ===============================================================
-Static drop, ``VDD``         1.43%, worst at (10.5, 191.8) um over the west session column
-Static drop, ``VSS``         1.38%, worst at (52.8, 211.1) um in the north-west corner
-Power                        214.1 mW
+Static drop, ``VDD``         1.58% (run 15); 1.43% in run 14, worst over the west session column
+Static drop, ``VSS``         1.39% (run 15); 1.38% in run 14, worst in the north-west corner
+Power                        POWER_TOTAL mW (run 15)
 ===========================  ===============================================================
 
 7.6 Clock tree
@@ -507,21 +508,21 @@ at FF with 5 ps beyond the uncertainty. The project's own script measures the sl
 insertion delay and the skew on the final layout in every mode and corner.
 
 The plan aims at about 30 ps of skew at SS on extracted wires. The tree of the clock-gated netlist gave the
-figures below. Run 15 has not been extracted yet, and its logs give no mean arrival or spread, so its one row is
-the hold cell count and the other rows are from run 14. The range of run 14 over all registers on extracted
-wires is above that aim, and which register groups set it was not traced. The arrival of gated against ungated
-registers was not reported apart.
+figures below, on extracted wires from the clock tree report of run 15 and on the placement estimate from run 14.
+The range over all registers is above that aim, and which register groups set it was not traced. The arrival of
+gated against ungated registers was not reported apart.
 
 =========================================  ===============================  ==================  ======
 Figure                                     Value                            Wires               Run
 =========================================  ===============================  ==================  ======
 Mean register arrival, SS                  416.6 ps                         Placement estimate  run 14
+Mean register arrival, SS                  389.7 ps                         Extracted           run 15
 Spread, 1st to 99th percentile, SS         22.2 ps                          Placement estimate  run 14
 Hold cells added at the tree               9,070                            Placement estimate  run 15
-Register latency, SS                       381.8 to 427.4 ps (45.6 ps)      Extracted           run 14
-Register latency, FF                       239.4 to 265.5 ps (26.1 ps)      Extracted           run 14
-Spread at the 1,096 port registers, SS     25.4 ps                          Extracted           run 14
-Worst slew at a pin of the tree, SS        57.2 ps, no pin over 60 ps       Extracted           run 14
+Register latency, SS                       365.5 to 413.6 ps (48.1 ps)      Extracted           run 15
+Register latency, FF                       230.4 to 261.4 ps (31.1 ps)      Extracted           run 15
+Spread at the port registers, SS           35.0 ps                          Extracted           run 15
+Worst slew at a pin of the tree, SS        57.5 ps, no pin over 60 ps       Extracted           run 15
 =========================================  ===============================  ==================  ======
 
 8 Budgets

@@ -1,6 +1,6 @@
-==========================================
+==============================================
 Run 15: release run of the clock-gated netlist
-==========================================
+==============================================
 
 Run 15 built the block from an empty build folder with ``make signoff``, on 8 threads (12 for detailed routing).
 A CI run shared the machine during synthesis to the clock tree and another during the ECO's route, which changes
@@ -179,22 +179,22 @@ Liberty model, one corner per session, with the same constraints and without der
 written without ``set_driving_cell`` and ``set_load``. A selection of the 236 figures of each corner is given
 below (ps, against the ``clk`` pin).
 
-=================  =====================  ==========  ==========  ==========  ==========
-Port               Figure                 Block SS    Model SS    Block FF    Model FF
-=================  =====================  ==========  ==========  ==========  ==========
-``tm_valid``       setup, rising data     -210.66     -210.66     -153.02     -153.02
-``tm_valid``       hold, rising data      247.12      247.12      169.90      169.90
-``tm_ready``       latest output, rising  486.69      486.69      294.47      294.47
-``tm_ready``       earliest output        461.62      486.69      281.87      294.47
-``cls_ready``      setup, rising data     -203.99     -203.99     -146.74     -146.74
-``cls_data[0]``    latest output, rising  457.46      457.46      280.94      280.94
-``cls_data[0]``    earliest output        431.67      457.46      267.79      280.94
-``mtx_ready``      setup, rising data     -1.60       -1.60       -17.55      -17.55
-``mtx_data[511]``  earliest output        450.46      475.48      278.52      291.63
-``mrx_data[0]``    hold, rising data      230.07      230.07      165.78      165.78
-``mrx_ready``      earliest output        461.52      489.42      281.31      295.91
-``test_bist_done`` earliest output        566.82      592.83      343.24      357.03
-=================  =====================  ==========  ==========  ==========  ==========
+====================  =====================  ==========  ==========  ==========  ==========
+Port                  Figure                 Block SS    Model SS    Block FF    Model FF
+====================  =====================  ==========  ==========  ==========  ==========
+``tm_valid``          setup, rising data     -210.66     -210.66     -153.02     -153.02
+``tm_valid``          hold, rising data      247.12      247.12      169.90      169.90
+``tm_ready``          latest output, rising  486.69      486.69      294.47      294.47
+``tm_ready``          earliest output        461.62      486.69      281.87      294.47
+``cls_ready``         setup, rising data     -203.99     -203.99     -146.74     -146.74
+``cls_data[0]``       latest output, rising  457.46      457.46      280.94      280.94
+``cls_data[0]``       earliest output        431.67      457.46      267.79      280.94
+``mtx_ready``         setup, rising data     -1.60       -1.60       -17.55      -17.55
+``mtx_data[511]``     earliest output        450.46      475.48      278.52      291.63
+``mrx_data[0]``       hold, rising data      230.07      230.07      165.78      165.78
+``mrx_ready``         earliest output        461.52      489.42      281.31      295.91
+``test_bist_done``    earliest output        566.82      592.83      343.24      357.03
+====================  =====================  ==========  ==========  ==========  ==========
 
 Setup, hold and the latest clock to output agree to 0.01 ps on every compared port. Before the port loads were
 left out of the model's constraints, the model's clock to output was up to 9.4 ps late at SS on run 14's layout,
