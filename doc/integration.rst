@@ -113,7 +113,7 @@ bumps and any chip-level distribution above the M9 feed points is not part of th
 chip's share is its total budget less the block's 2%.
 
 The final layout of run 15 gives a worst static drop of 1.58% on ``VDD`` and 1.39% on ``VSS`` (sign-off's
-``ir`` check) at a block power of POWER_TOTAL mW (sign-off's ``power`` check). Both rest on the assumed macro power
+``ir`` check) at a block power of 202.6 mW (sign-off's ``power`` check). Both rest on the assumed macro power
 and are estimates.
 
 4 Clock

@@ -459,7 +459,7 @@ Figure                       Value
 ===========================  ===============================================================
 Static drop, ``VDD``         1.58% (run 15); 1.43% in run 14, worst over the west session column
 Static drop, ``VSS``         1.39% (run 15); 1.38% in run 14, worst in the north-west corner
-Power                        POWER_TOTAL mW (run 15)
+Power                        202.6 mW (run 15)
 ===========================  ===============================================================
 
 7.6 Clock tree

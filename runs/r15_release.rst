@@ -123,18 +123,26 @@ were kept outside the repository for diagnosis.
 
 The finish stage, the GDS and the views ran from commit cadbbae on the routed database with row fill
 (``ECO_ROUNDS=0``), and ``make signoff`` then ran the whole ``signoff run signoff/chilaw_mtu.toml -j 6 --record``
-beside the project's own checks. The checks that had reported when this record was written are listed below.
+beside the project's own checks. It took 75 min and ended as below.
 
 ::
 
-    PASS size, structure, placement, design, grid, crossings, equiv, lvs, coverage, bench, parasitics,
-         corners, macros, power, routing, gatesim, ir, drc, mutants
-    OPEN electrical (slew/*/SS: 6 pins over, worst cls_data[403]$_DFF_P_/SI 0.3372 ns)
-    OPEN slack (setup/func/SS -28.4 ps, 36 endpoints; hold/*/FF -4.8 ps, 27 endpoints)
-    FAIL rtl (6 of 7 items passed: "nothing fails under the pending row chilaw_mtu:rtl:*: remove the row")
+    SIGNOFF FAIL chilaw_mtu (not signed off): 24 passed; failed: rtl, record; open: slack, electrical;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    OPEN electrical: slew/*/SS 6 pins over; worst cls_data[403]$_DFF_P_/SI 0.3372 ns (at most 0.32)
+    OPEN slack: setup/func/SS -0.028435 ns, tm_data[200] to u_dn_front.u_capture.capture_data[200]$_DFF_P_/D;
+         36 of 59689 endpoints miss; hold/func/FF -0.004762 ns, test_scan_in[3] to
+         u_tables.session_read[3][36]$_DFFE_PP_/SI; 27 of 59688 endpoints miss
+    FAIL rtl: pending/*: nothing fails under the pending row chilaw_mtu:rtl:*: remove the row
+    FAIL record: pending/*: nothing fails under the pending row chilaw_mtu:record:*: remove the row
 
-The ``rtl`` check now passes on the final netlist: its only failure was the pending row of run 14, which this
-commit removes. Setup, hold and slew are within 0.6 ps of the ECO stage's own figures on its extraction (section
+The passed checks are size, structure, placement, design, grid, crossings, equiv, lvs, coverage, bench,
+parasitics, corners, macros, power (202.6 mW), routing, gatesim (24 items), ir (1.58% on ``VDD``, 1.39% on
+``VSS``), drc, mutants, exceptions, clocks, constrained, sdc and goals. The ``rtl`` and ``record`` checks failed
+only on their pending rows of run 14, which this commit removes, and ``--record`` wrote the run's figures to
+runs/signoff.csv (60,653 um2 of die, 17,978 um2 of cells, 972,185 um of wire).
+
+Setup, hold and slew are within 0.6 ps of the ECO stage's own figures on its extraction (section
 5). The worst setup path is ``tm_data[200]`` to its capture register. Its budget counts from the reference
 register ``u_upstream.stage_data[4254]``, clocked through a clock gate clone at 390.4 ps at SS, while the capture
 register's leaf arrives at 330.0 ps. Each ``tm_data`` input also carries four hold buffers, 163 ps at SS. At FF

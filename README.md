@@ -20,9 +20,10 @@ straps every 5.4 um). Its stages to detailed routing ran from a clean clone of c
 that commit stopped, its fix in commit cadbbae changed only `flow/eco.tcl`, and `make signoff` of cadbbae then
 ran in the same build folder, whose stamps showed every earlier stage unchanged. The repaired ECO round met
 setup, hold and slew on its own extraction, but its incremental detailed route stalled at 1,164 markers, so the
-final layout is the routed one with row fill and no repair (`ECO_ROUNDS=0`). Its sign-off run passed 19 checks,
-among them the `rtl` comparison of the final netlist with the RTL (its only failure was a stale pending row),
-equivalence, gate simulation, DRC, LVS, routing, IR drop and power. It missed setup by 28.4 ps at SS (36
+final layout is the routed one with row fill and no repair (`ECO_ROUNDS=0`). Its sign-off run ended in SIGNOFF
+FAIL with 24 checks passed, among them the comparison of the final netlist with the RTL, equivalence, gate
+simulation, DRC, LVS, routing, clocks, IR drop and power. The `rtl` and `record` checks failed only on stale
+pending rows of run 14, since removed. It missed setup by 28.4 ps at SS (36
 endpoints, the `tm_data` inputs), hold by 4.8 ps at FF (27 endpoints) and slew on 6 pins (337.2 ps against
 320 ps). Each open item is listed in signoff/pending with its cause. Release 1.0 was not built, since it needs
 SIGNOFF PASS. The views for chip integration (doc/integration.rst) were built from this final layout, the best
@@ -52,8 +53,8 @@ fresh clone of commit 817945c. Layout figures of run 15 come from the whole `sig
 | Buffer at every port | every switching port | pass, sign-off | run 15 |
 | Clock skew, registers, SS | about 30 ps (plan) | 48.1 ps range on the extracted final layout (31.1 ps at FF), 35.0 ps at the port registers | run 15, own check |
 | Clock slew at every clock-tree pin | at most 60 ps | 57.5 ps worst, none over, SS, extracted | run 15, own check |
-| Static IR drop, each rail | at most 2% | pass, sign-off | run 15 |
-| Power | macros within the limits file | pass, sign-off | run 15 |
+| Static IR drop, each rail | at most 2% | 1.58% VDD, 1.39% VSS, sign-off | run 15 |
+| Power | macros within the limits file | pass, 202.6 mW in all | run 15 |
 | Global route overflow | 0 | 0 | run 15 |
 | Detailed route markers, DRC, LVS | 0, pass, pass | 0 after six iterations; sign-off drc, lvs and routing pass | run 15 |
 | Final netlist against the RTL, equivalence, gate simulation, crossings, structure | pass | pass | run 15 |
