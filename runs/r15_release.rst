@@ -212,6 +212,29 @@ latest arrival, so the check fails on all 62 earliest-output figures at each cor
 block output that reads the FF model is optimistic by up to 14.8 ps. This is listed as a known limit in the
 integration notes, and no fix was tried.
 
+9 Power by group
+================
+
+``make power-groups`` (commit cadbbae) summed sign-off's power of each instance on the workload's activity,
+with the clock cells traced from ``clk`` on the final layout, and checked the sum against sign-off's total.
+The figures are in mW.
+
+================  =========  ========  =========  =======  =======  =====
+Group             Instances  Internal  Switching  Leakage  Total    Share
+================  =========  ========  =========  =======  =======  =====
+Macros            16         51.752    0.304      2.062    54.118   26.7%
+Macro access      16         n/a       n/a        n/a      40.000   19.7%
+Clock tree        3,818      16.359    15.354     0.014    31.727   15.7%
+Registers         28,167     45.339    7.387      0.075    52.801   26.1%
+Logic             238,221    8.434     15.505     0.042    23.981   11.8%
+Sum               270,222    121.884   38.549     2.194    202.627  100%
+================  =========  ========  =========  =======  =======  =====
+
+The macro access row is the 40 mW that the sign-off configuration adds for the macros (2 mW for each
+``fakeram_256x64``, 4 mW for each ``fakeram7_64x256``), which its table of instances leaves out. The logic row
+holds the fill, decap and tap cells, whose power is zero. The macro figures rest on the typical-only macro views
+and the assumed access power, and are estimates.
+
 10 Open
 =======
 

@@ -121,5 +121,5 @@ test, also those outside the sign-off runs. doc/bist.rst gives the BIST sequence
 | `scripts/` | The project's own checks and the bump feed point generator |
 | `tests/` | Planted-fault tests of the project's checks, scan and four-state benches, kit cell models |
 | `signoff/` | Sign-off configuration and the locked limits |
-| `doc/` | Specification, interface specification, unit boundaries, design review, BIST sequence, integration notes (draft) |
+| `doc/` | Specification, interface specification, unit boundaries, design review, BIST sequence, integration notes |
 | `runs/` | Run table and run records |
