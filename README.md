@@ -18,13 +18,13 @@ buffers and clock gate clones in red, and the bus pins on the north and south ed
 gates split into 1,412 clones that take the place of leaf buffers, a buffer at every port but `clk`, M8 and M9
 straps every 5.4 um). Its stages to detailed routing ran from a clean clone of commit b146452. The ECO stage of
 that commit stopped, its fix in commit cadbbae changed only `flow/eco.tcl`, and `make signoff` of cadbbae then
-ran in the same build folder, whose stamps showed every earlier stage unchanged. The repaired ECO round met
-setup, hold and slew on its own extraction, but its incremental detailed route stalled at 1,164 markers, so the
-final layout is the routed one with row fill and no repair (`ECO_ROUNDS=0`). Its sign-off run ended in SIGNOFF
+ran in the same build folder, whose stamps showed every earlier stage unchanged. The repaired ECO round brought
+setup and hold to +5.0 ps and slew within its limit on its own extraction before routing, but its incremental
+detailed route stalled at 1,164 markers, so the final layout is the routed one with row fill and no repair
+(`ECO_ROUNDS=0`). Its sign-off run ended in SIGNOFF
 FAIL with 24 checks passed, among them the comparison of the final netlist with the RTL, equivalence, gate
 simulation, DRC, LVS, routing, clocks, IR drop and power. The `rtl` and `record` checks failed only on stale
-pending rows of run 14, since removed. It missed setup by 28.4 ps at SS (36
-endpoints, the `tm_data` inputs), hold by 4.8 ps at FF (27 endpoints) and slew on 6 pins (337.2 ps against
+pending rows of run 14, since removed. It missed setup by 28.4 ps at SS (36 endpoints, the `tm_data` inputs), hold by 4.8 ps at FF (27 endpoints) and slew on 6 pins (337.2 ps against
 320 ps). Each open item is listed in signoff/pending with its cause. Release 1.0 was not built, since it needs
 SIGNOFF PASS. The views for chip integration (doc/integration.rst) were built from this final layout, the best
 routed database so far, and are not signed off.
