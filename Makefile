@@ -127,8 +127,18 @@ eco: $(BUILD_DIR)/eco.odb
 # ECO_ROUNDS bounds the repair rounds, each with its own detailed route
 ECO_ROUNDS ?= 2
 export ECO_ROUNDS
-STAMP_eco := ECO_HOLD=$(ECO_HOLD) ECO_ROUNDS=$(ECO_ROUNDS) ROUTE_THREADS=$(ROUTE_THREADS) -- flow/eco.tcl flow/extract.tcl \
-  flow/eco_modes.tcl $(STAGE_SCRIPTS)
+# Margins of the ECO's repair, set here over flow/config.mk (whose content
+# every stage's stamp covers) and stamped with this stage alone. A repaired
+# path loses slack when its nets are routed: run 15's round met +5.0 ps of
+# setup and hold on its estimate and read -11.4 ps setup and -2.9 ps hold at
+# the same endpoints' groups once routed and extracted.
+ECO_SETUP_MARGIN := 15
+ECO_HOLD_MARGIN  := 8
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+STAMP_eco := ECO_HOLD=$(ECO_HOLD) ECO_ROUNDS=$(ECO_ROUNDS) ROUTE_THREADS=$(ROUTE_THREADS) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) -- flow/eco.tcl flow/extract.tcl \
+  flow/eco_modes.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_finish.tcl $(STAGE_SCRIPTS)
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(STAMP_DIR)/eco.sha $(ECO_SLOW_LIBS) $(ECO_TYPICAL_LIBS) \
                       $(ECO_FAST_LIBS)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/11_eco.log
