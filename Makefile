@@ -134,9 +134,15 @@ export ECO_ROUNDS
 # the same endpoints' groups once routed and extracted.
 ECO_SETUP_MARGIN := 15
 ECO_HOLD_MARGIN  := 8
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+# The first round swaps flavours only and keeps every wire, so its timing is
+# that of the final layout, and a small margin covers only the sign-off
+# extraction's difference (0.6 ps or less in run 15).
+ECO_VT_SETUP_MARGIN := 3
+ECO_VT_HOLD_MARGIN  := 2
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_VT_SETUP_MARGIN ECO_VT_HOLD_MARGIN
 STAMP_eco := ECO_HOLD=$(ECO_HOLD) ECO_ROUNDS=$(ECO_ROUNDS) ROUTE_THREADS=$(ROUTE_THREADS) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) -- flow/eco.tcl flow/extract.tcl \
   flow/eco_modes.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_finish.tcl $(STAGE_SCRIPTS)
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(STAMP_DIR)/eco.sha $(ECO_SLOW_LIBS) $(ECO_TYPICAL_LIBS) \

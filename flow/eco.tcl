@@ -149,6 +149,11 @@ proc route_round {round in_db out_db} {
 # ------------------------------------------------------------------------------
 # Parasitics of the routed database
 # ------------------------------------------------------------------------------
+
+# Round 1 swaps flavours only (flow/eco_repair.tcl): a cell keeps its place and
+# pins, so its nets keep their wires and the parasitics extracted before the
+# round still hold after it. Only a later round, with buffers and sizes, needs
+# a detailed route.
 set db $build_dir/routed.odb
 set spef $build_dir/eco_routed.spef
 extract $db $spef
@@ -172,10 +177,14 @@ while {$round < $rounds} {
   incr round
   puts "ECO round $round: misses in [join $misses {, }]"
 
+  # The first round swaps threshold voltage flavours only, which keeps every
+  # wire; a later round repairs with buffers and sizes and routes again
+  set kind [expr {$round == 1 ? "vt" : "full"}]
+  puts "ECO round $round: [expr {$kind eq "vt" ? "flavour swaps" : "full repair"}]"
   set repaired $build_dir/eco_repaired_$round.odb
   set log $build_dir/logs/11_eco_repair_$round.log
   run_session $log flow/eco_repair.tcl [list ECO_ROUND=$round ECO_MISSES=[join $misses " "] \
-    ECO_IN_DB=$db ECO_SPEF=$spef ECO_OUT_DB=$repaired]
+    ECO_REPAIR_KIND=$kind ECO_IN_DB=$db ECO_SPEF=$spef ECO_OUT_DB=$repaired]
   set handle [open $log]
   set text [read $handle]
   close $handle

@@ -3,10 +3,13 @@
 # ==============================================================================
 
 # Run by flow/eco.tcl in a session of its own: reads ECO_IN_DB and the
-# parasitics ECO_SPEF extracted from it, repairs the modes in ECO_MISSES,
-# legalizes the new and resized cells, destroys the wires of every net that
-# changed, routes those nets globally and writes ECO_OUT_DB for the detailed
-# route. The last line of its log gives the count of nets to route.
+# parasitics ECO_SPEF extracted from it and repairs the modes in ECO_MISSES.
+# ECO_REPAIR_KIND vt swaps threshold voltage flavours only (setup to faster
+# flavours, hold to slower ones, slew drivers to the fastest), which moves no
+# cell and keeps every wire. ECO_REPAIR_KIND full repairs with buffers and
+# sizes, legalizes the new and resized cells, destroys the wires of every net
+# that changed and routes those nets globally for the detailed route. Either
+# writes ECO_OUT_DB; the last line of its log gives the count of nets to route.
 
 source flow/common.tcl
 
@@ -102,60 +105,323 @@ proc instance_masters {} {
 }
 
 # ------------------------------------------------------------------------------
+# Threshold voltage swaps
+# ------------------------------------------------------------------------------
+
+# A swap between the flavours of one cell keeps its footprint, pins and metal
+# (they differ only in their implant layers), so it needs no routing, and the
+# extracted parasitics stay those of the routed wires.
+proc flavour_of {master} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+    return $flavour
+  }
+  return ""
+}
+
+proc flavour_variant {master flavour} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$flavour"
+}
+
+# Cells and pins are handled as objects: their names hold brackets, which a
+# name query would read as patterns
+proc inst_master {cell} {
+  return [get_property $cell ref_name]
+}
+
+proc swap_flavour {cell flavour} {
+  replace_cell $cell [flavour_variant [inst_master $cell] $flavour]
+}
+
+# Worst setup slack through a pin, over every corner (ps)
+proc pin_setup_slack {pin} {
+  set slack [get_property $pin slack_max]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+
+proc end_hold_slack {pin} {
+  set slack [get_property $pin slack_min]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+
+# Hold by swapping cells of a short path to the slowest flavour (R), the
+# launching register first, each swap kept only when the setup slack through
+# the cell stays above the setup margin and the endpoint's hold gains
+proc repair_hold_vt {margin} {
+  set setup_floor [worst_slack -max]
+  set swaps 0
+  set reverted 0
+  set skipped [dict create]
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set path_ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 \
+      -endpoint_path_count 1]
+    if {![llength $path_ends]} break
+    # A swap leaves the path ends stale (reading one after a swap crashed the
+    # session), so every path is read before the first swap
+    set paths {}
+    foreach path_end $path_ends {
+      set end_pin [get_property $path_end endpoint]
+      set end_name [get_full_name $end_pin]
+      if {[dict exists $skipped $end_name]} continue
+      set candidates {}
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] != 1} continue
+        set master [inst_master $cell]
+        if {[flavour_of $master] ni {L SL} || [string match ICG* $master]} continue
+        lappend candidates [list $cell $pin]
+      }
+      lappend paths [list $end_pin $end_name $candidates]
+    }
+    unset path_ends
+    set progress 0
+    foreach path $paths {
+      lassign $path end_pin end_name candidates
+      set fixed 0
+      foreach candidate $candidates {
+        lassign $candidate cell out_pin
+        set before_hold [end_hold_slack $end_pin]
+        if {$before_hold >= $margin} {
+          set fixed 1
+          break
+        }
+        set master [inst_master $cell]
+        swap_flavour $cell R
+        if {[pin_setup_slack $out_pin] < $::env(ECO_VT_SETUP_MARGIN) || [end_hold_slack $end_pin] <= $before_hold} {
+          replace_cell $cell $master
+          incr reverted
+          continue
+        }
+        incr swaps
+        set progress 1
+      }
+      # The capturing register's own flavour sets its hold time: each other
+      # flavour is tried, kept only when the endpoint gains, its setup keeps
+      # the margin and the worst hold of the design does not drop
+      if {!$fixed && [end_hold_slack $end_pin] < $margin} {
+        set cell [get_cells -quiet -of_objects $end_pin]
+        if {[llength $cell] == 1 && [flavour_of [inst_master $cell]] ne ""} {
+          set master [inst_master $cell]
+          foreach flavour {R L SL} {
+            if {$flavour eq [flavour_of $master]} continue
+            set before_hold [end_hold_slack $end_pin]
+            set before_worst [worst_slack -min]
+            set current [inst_master $cell]
+            swap_flavour $cell $flavour
+            if {[end_hold_slack $end_pin] <= $before_hold || \
+                [pin_setup_slack $end_pin] < $::env(ECO_VT_SETUP_MARGIN) || \
+                [worst_slack -max] < min($::env(ECO_VT_SETUP_MARGIN), $setup_floor) || \
+                [worst_slack -min] < min($before_worst, $margin)} {
+              replace_cell $cell $current
+              incr reverted
+            } else {
+              incr swaps
+              set progress 1
+            }
+          }
+        }
+      }
+      # Last, the cell that drives the capturing register's clock pin is tried
+      # at the fastest flavour, which clocks the register earlier; kept under
+      # the same conditions, since it moves every register on that net
+      if {!$fixed && [end_hold_slack $end_pin] < $margin} {
+        set cell [get_cells -quiet -of_objects $end_pin]
+        set clock_pins [expr {[llength $cell] == 1 ? [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"] : {}}]
+        set clock_net [expr {[llength $clock_pins] == 1 ? [get_nets -quiet -of_objects $clock_pins] : {}}]
+        if {[llength $clock_net] == 1} {
+          foreach driver [get_pins -quiet -of_objects $clock_net -filter "direction == output"] {
+            set clock_cell [get_cells -quiet -of_objects $driver]
+            if {[llength $clock_cell] != 1} continue
+            set current [inst_master $clock_cell]
+            if {[flavour_of $current] ni {L R}} continue
+            set before_hold [end_hold_slack $end_pin]
+            set before_worst [worst_slack -min]
+            swap_flavour $clock_cell SL
+            if {[end_hold_slack $end_pin] <= $before_hold || \
+                [worst_slack -max] < min($::env(ECO_VT_SETUP_MARGIN), $setup_floor) || \
+                [worst_slack -min] < min($before_worst, $margin)} {
+              replace_cell $clock_cell $current
+              incr reverted
+            } else {
+              puts "Hold swaps: clock driver [get_full_name $clock_cell] to SL for [get_full_name $end_pin]"
+              incr swaps
+              set progress 1
+            }
+          }
+        }
+      }
+      if {!$fixed && [end_hold_slack $end_pin] < $margin} {
+        dict set skipped $end_name 1
+      }
+    }
+    puts [format "Hold swaps, pass %d: %d cells swapped, %d tried and undone, worst hold %.1f ps" \
+      $pass $swaps $reverted [worst_slack -min]]
+    if {!$progress} break
+  }
+  # What is left, for the record
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10 -endpoint_path_count 1] {
+    set cells {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      lappend cells [expr {[llength $cell] == 1 ? [inst_master $cell] : [get_full_name $pin]}]
+    }
+    puts [format "Hold left: %.1f ps at %s through %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end endpoint]] [join $cells {, }]]
+  }
+  return $swaps
+}
+
+# Slew by swapping the driver of each pin over the limit to the fastest
+# flavour (SL), kept only when the pin's slew gains and hold holds
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 1000000 -no_line_splits -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      dict set pins $pin $slack
+    }
+  }
+  return $pins
+}
+
+# The violators' names are read from a report, so each is found among the
+# pins of the design by its full name, not by a pattern
+proc repair_slew_vt {} {
+  set swaps 0
+  set violators [slew_violators]
+  if {![dict size $violators]} {
+    puts "Slew swaps: no pin over the limit"
+    return 0
+  }
+  set by_name [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    set name [get_full_name $pin]
+    if {[dict exists $violators $name]} {
+      dict set by_name $name $pin
+    }
+  }
+  dict for {name slack} $violators {
+    if {![dict exists $by_name $name]} {
+      puts "Slew swaps: pin $name not found"
+      continue
+    }
+    set pin [dict get $by_name $name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -quiet -of_objects $driver]
+      if {[llength $cell] != 1} continue
+      set master [inst_master $cell]
+      if {[flavour_of $master] ni {L R} || [string match ICG* $master]} continue
+      set hold_before [worst_slack -min]
+      swap_flavour $cell SL
+      set after [slew_violators]
+      if {([dict exists $after $name] && [dict get $after $name] <= $slack) || [worst_slack -min] < min($hold_before, 0)} {
+        replace_cell $cell $master
+        continue
+      }
+      incr swaps
+    }
+  }
+  puts "Slew swaps: $swaps drivers to SL, [dict size [slew_violators]] pins over the limit left"
+  return $swaps
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 set places_before  [instance_places]
 set pins_before    [net_pins]
 set masters_before [instance_masters]
 
-# Slew, capacitance and fanout
-repair_design_with_test_pins $::env(ECO_SLEW_MARGIN)
-
-# Setup. Removing a buffer merges two nets, and the incremental global route
-# then looks for a segment at the pin of the removed buffer in guides that
-# the detailed route has changed: it stopped there (GRT-0703) in the mbist
-# repair of run 14 and in the functional repair of run 15.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
-puts [format "Round %d after setup repair: worst setup %.1f ps" $round [worst_slack -max]]
-
-# Hold at every corner, scan shift paths included, with the ECO's own margin
-# (the scan enable is freed for it as in repair_hold_with_shift)
-proc repair_hold_eco {buffer_percent} {
+set kind $::env(ECO_REPAIR_KIND)
+if {$kind eq "vt"} {
+  # Setup, hold and slew by flavour swaps alone: no cell moves and no wire
+  # changes, so the routed layout stays as it is and the extracted parasitics
+  # stay exact. The margins are small for that reason.
+  repair_timing -setup -setup_margin $::env(ECO_VT_SETUP_MARGIN) -sequence vt_swap \
+    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal
+  puts [format "Round %d after setup swaps: worst setup %.1f ps" $round [worst_slack -max]]
   unset_case_analysis [get_ports test_scan_en]
   set_false_path -from [get_ports test_scan_en]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $buffer_percent
+  repair_hold_vt $::env(ECO_VT_HOLD_MARGIN)
   unset_path_exceptions -from [get_ports test_scan_en]
   set_case_analysis 0 [get_ports test_scan_en]
-}
-if {$::env(ECO_HOLD)} {
-  repair_hold_eco 10
-  puts [format "Round %d after hold repair: worst hold %.1f ps" $round [worst_slack -min]]
-}
-
-# Test modes that still miss after the functional repair. A repair that the
-# incremental global route stops (GRT-0703 in run 14) is reported, and the
-# re-extracted figures show what is left.
-foreach mode $misses {
-  if {$mode eq "func"} continue
-  read_mode_constraints $mode
-  set mode_setup [worst_slack -max]
-  set mode_hold  [worst_slack -min]
-  if {$mode_setup >= 0 && ($mode_hold >= 0 || !$::env(ECO_HOLD))} {
-    puts [format "Round %d in %s: met after the functional repair (setup %.1f ps, hold %.1f ps)" \
-      $round $mode $mode_setup $mode_hold]
-  } elseif {[catch {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
-    if {$::env(ECO_HOLD)} {
-      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+  puts [format "Round %d after hold swaps: worst hold %.1f ps" $round [worst_slack -min]]
+  set pins [get_ports {test_mode test_scan_en}]
+  unset_case_analysis $pins
+  repair_slew_vt
+  set_case_analysis 0 $pins
+  foreach mode $misses {
+    if {$mode eq "func"} continue
+    read_mode_constraints $mode
+    if {[worst_slack -max] < $::env(ECO_VT_SETUP_MARGIN)} {
+      repair_timing -setup -setup_margin $::env(ECO_VT_SETUP_MARGIN) -sequence vt_swap \
+        -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal
     }
-  } message]} {
-    puts "Round $round in $mode: repair stopped, $message"
-  } else {
+    if {[worst_slack -min] < $::env(ECO_VT_HOLD_MARGIN)} {
+      repair_hold_vt $::env(ECO_VT_HOLD_MARGIN)
+    }
     puts [format "Round %d in %s: worst setup %.1f ps, worst hold %.1f ps" \
       $round $mode [worst_slack -max] [worst_slack -min]]
+    read_constraints
+    set_propagated_clock [all_clocks]
   }
-  read_constraints
-  set_propagated_clock [all_clocks]
+} else {
+  # Slew, capacitance and fanout
+  repair_design_with_test_pins $::env(ECO_SLEW_MARGIN)
+
+  # Setup. Removing a buffer merges two nets, and the incremental global route
+  # then looks for a segment at the pin of the removed buffer in guides that
+  # the detailed route has changed: it stopped there (GRT-0703) in the mbist
+  # repair of run 14 and in the functional repair of run 15.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+  puts [format "Round %d after setup repair: worst setup %.1f ps" $round [worst_slack -max]]
+
+  # Hold at every corner, scan shift paths included, with the ECO's own margin
+  # (the scan enable is freed for it as in repair_hold_with_shift)
+  proc repair_hold_eco {buffer_percent} {
+    unset_case_analysis [get_ports test_scan_en]
+    set_false_path -from [get_ports test_scan_en]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $buffer_percent
+    unset_path_exceptions -from [get_ports test_scan_en]
+    set_case_analysis 0 [get_ports test_scan_en]
+  }
+  if {$::env(ECO_HOLD)} {
+    repair_hold_eco 10
+    puts [format "Round %d after hold repair: worst hold %.1f ps" $round [worst_slack -min]]
+  }
+
+  # Test modes that still miss after the functional repair. A repair that the
+  # incremental global route stops (GRT-0703 in run 14) is reported, and the
+  # re-extracted figures show what is left.
+  foreach mode $misses {
+    if {$mode eq "func"} continue
+    read_mode_constraints $mode
+    set mode_setup [worst_slack -max]
+    set mode_hold  [worst_slack -min]
+    if {$mode_setup >= 0 && ($mode_hold >= 0 || !$::env(ECO_HOLD))} {
+      puts [format "Round %d in %s: met after the functional repair (setup %.1f ps, hold %.1f ps)" \
+        $round $mode $mode_setup $mode_hold]
+    } elseif {[catch {
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+      if {$::env(ECO_HOLD)} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+      }
+    } message]} {
+      puts "Round $round in $mode: repair stopped, $message"
+    } else {
+      puts [format "Round %d in %s: worst setup %.1f ps, worst hold %.1f ps" \
+        $round $mode [worst_slack -max] [worst_slack -min]]
+    }
+    read_constraints
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Only new and resized cells move in legalization
@@ -167,7 +433,9 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+if {$kind ne "vt"} {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
