@@ -43,8 +43,15 @@ proc read_parasitics {spef} {
 # keeps its extracted parasitics, read after it. The routed guides miss pins of
 # some nets, on which the resizer stopped (RSZ-0074) with the global routing
 # estimate.
+# A flavour swap keeps every wire only outside the incremental global route:
+# its end destroys the detailed wires of every net on a changed cell (the port
+# nets of two swapped port buffers lost theirs in the first run of this round,
+# found by the SPEF check of the timing model).
+set kind $::env(ECO_REPAIR_KIND)
 estimate_parasitics -placement
-global_route -start_incremental
+if {$kind ne "vt"} {
+  global_route -start_incremental
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -339,7 +346,16 @@ set places_before  [instance_places]
 set pins_before    [net_pins]
 set masters_before [instance_masters]
 
-set kind $::env(ECO_REPAIR_KIND)
+proc wired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set wired_before [wired_nets]
 if {$kind eq "vt"} {
   # Setup, hold and slew by flavour swaps alone: no cell moves and no wire
   # changes, so the routed layout stays as it is and the extracted parasitics
@@ -500,6 +516,10 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-global_route -end_incremental
+if {$kind ne "vt"} {
+  global_route -end_incremental
+} elseif {[wired_nets] != $wired_before} {
+  fail "flavour swaps left [wired_nets] nets with wires of $wired_before"
+}
 write_db $::env(ECO_OUT_DB)
 puts "ECO REPAIR round $round touched [dict size $touched] destroyed $destroyed changed [llength $changed]"
