@@ -31,7 +31,6 @@ set block [ord::get_db_block]
 set_dont_use $::env(PLACE_DONT_USE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-source $::env(PLATFORM_DIR)/fastroute.tcl
 
 proc read_parasitics {spef} {
   foreach corner {SS TT FF} {
@@ -47,9 +46,13 @@ proc read_parasitics {spef} {
 # its end destroys the detailed wires of every net on a changed cell (the port
 # nets of two swapped port buffers lost theirs in the first run of this round,
 # found by the SPEF check of the timing model).
+# The global router's settings are left out of it too: once they are read,
+# the router follows every swap and crashed on the first without an open
+# incremental route (segmentation fault in GlobalRouter::addDirtyNet).
 set kind $::env(ECO_REPAIR_KIND)
 estimate_parasitics -placement
 if {$kind ne "vt"} {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
   global_route -start_incremental
 }
 set ::clock_tree_built 1
