@@ -42,19 +42,16 @@ proc read_parasitics {spef} {
 # keeps its extracted parasitics, read after it. The routed guides miss pins of
 # some nets, on which the resizer stopped (RSZ-0074) with the global routing
 # estimate.
-# A flavour swap keeps every wire only outside the incremental global route:
-# its end destroys the detailed wires of every net on a changed cell (the port
-# nets of two swapped port buffers lost theirs in the first run of this round,
-# found by the SPEF check of the timing model).
-# The global router's settings are left out of it too: once they are read,
-# the router follows every swap and crashed on the first without an open
-# incremental route (segmentation fault in GlobalRouter::addDirtyNet).
+# The incremental global route is opened in every round, since the global
+# router follows every swap and crashes without it (segmentation fault in
+# GlobalRouter::addDirtyNet on the first swap). A flavour round never closes
+# it: its end destroys the detailed wires of every net on a changed cell (the
+# port nets of two swapped port buffers lost theirs in the first run of this
+# round, found by the SPEF check of the timing model).
 set kind $::env(ECO_REPAIR_KIND)
+source $::env(PLATFORM_DIR)/fastroute.tcl
 estimate_parasitics -placement
-if {$kind ne "vt"} {
-  source $::env(PLATFORM_DIR)/fastroute.tcl
-  global_route -start_incremental
-}
+global_route -start_incremental
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
