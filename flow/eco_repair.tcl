@@ -281,6 +281,69 @@ proc repair_hold_vt {margin} {
   return $swaps
 }
 
+# Setup by swapping cells of a long path to the fastest flavour (SL), each
+# swap kept only when the endpoint gains and the hold slack through the cell
+# stays at the hold margin or where it was. repair_timing's own flavour move
+# could not serve: with the incremental global route open (without it the
+# router crashed on the first swap) it reroutes the nets of the cells it
+# swaps, which destroyed the wires of 59 nets in a run of commit 2e59eff.
+proc repair_setup_vt {margin} {
+  set swaps 0
+  set reverted 0
+  set skipped [dict create]
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set path_ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 \
+      -endpoint_path_count 1]
+    if {![llength $path_ends]} break
+    # Every path is read before the first swap, which leaves path ends stale
+    set paths {}
+    foreach path_end $path_ends {
+      set end_pin [get_property $path_end endpoint]
+      set end_name [get_full_name $end_pin]
+      if {[dict exists $skipped $end_name]} continue
+      set candidates {}
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] != 1} continue
+        set master [inst_master $cell]
+        if {[flavour_of $master] ni {L R} || [string match ICG* $master]} continue
+        lappend candidates [list $cell $pin]
+      }
+      lappend paths [list $end_pin $end_name $candidates]
+    }
+    unset path_ends
+    set progress 0
+    foreach path $paths {
+      lassign $path end_pin end_name candidates
+      foreach candidate $candidates {
+        lassign $candidate cell out_pin
+        set before [pin_setup_slack $end_pin]
+        if {$before >= $margin} break
+        set before_hold [end_hold_slack $out_pin]
+        set master [inst_master $cell]
+        swap_flavour $cell SL
+        if {[pin_setup_slack $end_pin] <= $before || \
+            [end_hold_slack $out_pin] < min($before_hold, $::env(ECO_VT_HOLD_MARGIN))} {
+          replace_cell $cell $master
+          incr reverted
+          continue
+        }
+        incr swaps
+        set progress 1
+      }
+      if {[pin_setup_slack $end_pin] < $margin} {
+        dict set skipped $end_name 1
+      }
+    }
+    puts [format "Setup swaps, pass %d: %d cells to SL, %d tried and undone, worst setup %.1f ps" \
+      $pass $swaps $reverted [worst_slack -max]]
+    if {!$progress} break
+  }
+  return $swaps
+}
+
 # Slew by swapping the driver of each pin over the limit to the fastest
 # flavour (SL), kept only when the pin's slew gains and hold holds
 proc slew_violators {} {
@@ -357,11 +420,11 @@ proc wired_nets {} {
 }
 set wired_before [wired_nets]
 if {$kind eq "vt"} {
-  # Setup, hold and slew by flavour swaps alone: no cell moves and no wire
-  # changes, so the routed layout stays as it is and the extracted parasitics
-  # stay exact. The margins are small for that reason.
-  repair_timing -setup -setup_margin $::env(ECO_VT_SETUP_MARGIN) -sequence vt_swap \
-    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal
+  # Setup, hold and slew by flavour swaps alone (replace_cell, which keeps
+  # the wires): no cell moves and no wire changes, so the routed layout stays
+  # as it is and the extracted parasitics stay exact. The margins are small
+  # for that reason.
+  repair_setup_vt $::env(ECO_VT_SETUP_MARGIN)
   puts [format "Round %d after setup swaps: worst setup %.1f ps" $round [worst_slack -max]]
   unset_case_analysis [get_ports test_scan_en]
   set_false_path -from [get_ports test_scan_en]
@@ -377,8 +440,7 @@ if {$kind eq "vt"} {
     if {$mode eq "func"} continue
     read_mode_constraints $mode
     if {[worst_slack -max] < $::env(ECO_VT_SETUP_MARGIN)} {
-      repair_timing -setup -setup_margin $::env(ECO_VT_SETUP_MARGIN) -sequence vt_swap \
-        -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal
+      repair_setup_vt $::env(ECO_VT_SETUP_MARGIN)
     }
     if {[worst_slack -min] < $::env(ECO_VT_HOLD_MARGIN)} {
       repair_hold_vt $::env(ECO_VT_HOLD_MARGIN)
