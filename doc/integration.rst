@@ -10,9 +10,10 @@ block at 1.2 GHz with 16 SRAM macros, and the chip carries twelve instances of i
 the behaviour at the ports are given in the Chilaw-MTU interface specification, and the floorplan, clocking and
 budgets in the Chilaw-MTU specification.
 
-The figures below come from the final layout of run 15, the release run of the clock-gated netlist, and its views.
-That layout is not signed off: its sign-off run missed setup by 28.4 ps at SS, hold by 4.8 ps at FF and the slew
-limit on 6 pins, as listed in signoff/pending, so release 1.0 has not been built.
+The figures below come from the final layout of run 16 and its views, or from run 15 where a section says so. Run
+16 repaired the routed layout of run 15, the release run of the clock-gated netlist, by threshold voltage swaps
+alone: no cell moved and no wire changed, so outline, pins, bumps, grid and wiring are run 15's. Its sign-off run ended in SIGNOFF PASS (run 16 record, section 5), but not from one ``make signoff`` of one commit
+in an empty build folder, so release 1.0 has not been built.
 
 2 Outline and pins
 ==================
@@ -112,8 +113,8 @@ and 4 mW for each ``fakeram7_64x256``, 40 mW in all (specification, section 7.5)
 bumps and any chip-level distribution above the M9 feed points is not part of that figure and adds to it, so the
 chip's share is its total budget less the block's 2%.
 
-The final layout of run 15 gives a worst static drop of 1.58% on ``VDD`` and 1.39% on ``VSS`` (sign-off's
-``ir`` check) at a block power of 202.6 mW (sign-off's ``power`` check). Both rest on the assumed macro power
+The final layout of run 16 gives a worst static drop of 1.58% on ``VDD`` and 1.39% on ``VSS`` (sign-off's
+``ir`` check) at a block power of 202.6 mW (sign-off's ``power`` check), as run 15's did. Both rest on the assumed macro power
 and are estimates.
 
 4 Clock
@@ -141,7 +142,8 @@ delay and the slew at the pin buffer beyond the figures below.
 The port budgets count from the mean clock arrival at the block's registers (section 5). The chip-level tree
 must therefore treat the ``clk`` pin of each instance as a sink whose insertion delay is that mean arrival, so
 that the block's registers and the chip top's registers at its interfaces are clocked together. The figures of
-the final layout of run 15 are listed below, from ``make clock-tree`` and the models of ``make views``.
+the final layout of run 16 are listed below, from ``make clock-tree`` and the models of ``make views`` (the same as
+run 15's to 0.1 ps).
 
 =========================================  ==================================================================
 Figure                                     Value

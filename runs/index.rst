@@ -88,6 +88,16 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
                  without ECO
                  repair,
                  extracted)
+16   3f0c761     ECO round 1      24              +15.1    n/a      +8.0    n/a       n/a    n/a        n/a
+                 (full repair,
+                 estimate;
+                 route stopped
+                 on DRT-1231)
+16   dafdd02     ECO round 1      24              +3.1     0        +1.3    n/a       0      n/a        n/a
+                 (flavour
+                 swaps,
+                 extracted)
+16   dafdd02     sign-off run     24              +2.5     0        +1.2    n/a       0      n/a        n/a
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.
@@ -109,3 +119,4 @@ The area is the placed standard-cell area without taps and macros. The records f
   ``r14_gated_layout.rst``
 * Run 14, timing model against the block at its ports: ``r14_timing_model.rst``
 * Run 15 (the release run of the clock-gated netlist): ``r15_release.rst``
+* Run 16 (the ECO stage by flavour swaps, on run 15's routed database): ``r16_eco_swaps.rst``
