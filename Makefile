@@ -127,8 +127,8 @@ eco: $(BUILD_DIR)/eco.odb
 # ECO_ROUNDS bounds the repair rounds, each with its own detailed route
 ECO_ROUNDS ?= 2
 export ECO_ROUNDS
-# Margins of the ECO's repair, set here over flow/config.mk (whose content
-# every stage's stamp covers) and stamped with this stage alone. A repaired
+# Margins of the ECO's repair, set here rather than in flow/config.mk (whose
+# content every stage's stamp covers), so that they stamp this stage alone. A repaired
 # path loses slack when its nets are routed: run 15's round met +5.0 ps of
 # setup and hold on its estimate and read -11.4 ps setup and -2.9 ps hold at
 # the same endpoints' groups once routed and extracted.

@@ -96,9 +96,8 @@ export ROUTE_THREADS := 12
 # change from estimated to extracted parasitics
 export HOLD_SLACK_MARGIN := 5
 
-# The ECO repairs setup on extracted parasitics with this margin, for the change
-# that its own incremental detailed route makes (ps)
-export ECO_SETUP_MARGIN := 5
+# The ECO's setup and hold margins are set in the Makefile, beside the ECO
+# stage's stamp
 
 # Slew and capacitance repair margins, in percent of the limits: on estimated
 # wires after the tree and at global route, and on extracted wires in the ECO
