@@ -89,7 +89,8 @@ traffic, test or sign-off fails, and minor otherwise. The findings are restated 
        M8 and M9 straps every 10.8 um and no second pair over the buffer, and its final layout read 2.40% on
        VDD at clamp memory 2 and 2.92% on VSS beside the buffer memories, against 2% (run 13). On the trial
        layout of the clock-gated netlist with the 5.4 um grid, the sign-off IR drop run read 1.43% on VDD and
-       1.38% on VSS (run 14), and on the final layout of run 15 1.58% and 1.39%.
+       1.38% on VSS (run 14), on the final layout of run 15 1.58% and 1.39%, and on the release layout of run 17
+       1.59% and 1.40%.
    * - 10
      - A 1,600-byte frame of Ethertype 0x8847 has no IP length in its first word and left as malformed PPPoE.
      - major
@@ -163,7 +164,7 @@ traffic, test or sign-off fails, and minor otherwise. The findings are restated 
        read the same with its own SPEF (55.2 ps at SS, 42.2 ps at FF, every mode), and sign-off's clocks check
        passed. On the trial layout of the clock-gated netlist (run 14, extracted) the worst pin of the tree read
        57.2 ps at SS with none over 60 ps, and sign-off's clocks check passed. On the final layout of run 15 the
-       project's check read 57.5 ps at SS with none over 60 ps.
+       project's check read 57.5 ps at SS with none over 60 ps, and on the release layout of run 17 54.9 ps.
    * - 19
      - The cell budget left out macro input hold cells, scan shift hold cells and the clock tree.
      - minor
@@ -264,8 +265,8 @@ plan. The three cases below were found, and their answers are part of the Chilaw
        SS takes the next larger cell. Port registers stay ungated.
      - Run 15: the project's clock tree check on the extracted final layout of the clock-gated netlist (slew at
        every pin of the tree, gate outputs included) read 57.5 ps at SS with none over 60 ps, and register
-       latencies of 365.5 to 413.6 ps at SS (run 14: 57.2 ps, 381.8 to 427.4 ps). The arrival of gated against ungated registers was not reported
-       apart.
+       latencies of 365.5 to 413.6 ps at SS (run 14: 57.2 ps, 381.8 to 427.4 ps); run 17, the release build, read
+       54.9 ps and 369.9 to 420.0 ps. The arrival of gated against ungated registers was not reported apart.
    * - 24
      - A counter whose reset wins over its enable would lose its reset if its enable went into a clock gate,
        and would clear only in a cycle with the enable set.

@@ -10,10 +10,11 @@ block at 1.2 GHz with 16 SRAM macros, and the chip carries twelve instances of i
 the behaviour at the ports are given in the Chilaw-MTU interface specification, and the floorplan, clocking and
 budgets in the Chilaw-MTU specification.
 
-The figures below come from the final layout of run 16 and its views, or from run 15 where a section says so. Run
-16 repaired the routed layout of run 15, the release run of the clock-gated netlist, by threshold voltage swaps
-alone: no cell moved and no wire changed, so outline, pins, bumps, grid and wiring are run 15's. Its sign-off run ended in SIGNOFF PASS (run 16 record, section 5), but not from one ``make signoff`` of one commit
-in an empty build folder, so release 1.0 has not been built.
+The figures below come from the final layout of run 17 and its views, or from an earlier run where a section
+says so. Run 17 is one ``make signoff`` of commit e93bfc1 from an empty build folder, the release build of the
+clock-gated netlist, whose ECO stage repaired the routed layout by threshold voltage swaps alone. Its sign-off run
+ended in SIGNOFF PASS (run 17 record, section 5). Run 17's netlist, floorplan, pins, bumps and grid are those of
+run 15 (the same synthesized netlist and floorplan logs), and its placement and wiring differ slightly.
 
 2 Outline and pins
 ==================
@@ -113,8 +114,8 @@ and 4 mW for each ``fakeram7_64x256``, 40 mW in all (specification, section 7.5)
 bumps and any chip-level distribution above the M9 feed points is not part of that figure and adds to it, so the
 chip's share is its total budget less the block's 2%.
 
-The final layout of run 16 gives a worst static drop of 1.58% on ``VDD`` and 1.39% on ``VSS`` (sign-off's
-``ir`` check) at a block power of 202.6 mW (sign-off's ``power`` check), as run 15's did. Both rest on the assumed macro power
+The final layout of run 17 gives a worst static drop of 1.59% on ``VDD`` and 1.40% on ``VSS`` (sign-off's
+``ir`` check) at a block power of 202.7 mW (sign-off's ``power`` check); run 15's gave 1.58%, 1.39% and 202.6 mW. Both rest on the assumed macro power
 and are estimates.
 
 4 Clock
@@ -142,18 +143,17 @@ delay and the slew at the pin buffer beyond the figures below.
 The port budgets count from the mean clock arrival at the block's registers (section 5). The chip-level tree
 must therefore treat the ``clk`` pin of each instance as a sink whose insertion delay is that mean arrival, so
 that the block's registers and the chip top's registers at its interfaces are clocked together. The figures of
-the final layout of run 16 are listed below, from ``make clock-tree`` and the models of ``make views`` (the same as
-run 15's to 0.1 ps).
+the final layout of run 17 are listed below, from ``make clock-tree`` and the models of ``make views``.
 
 =========================================  ==================================================================
 Figure                                     Value
 =========================================  ==================================================================
-Mean arrival at the registers, SS          389.7 ps
-Mean arrival at the registers, FF          244.9 ps
-Spread at the port registers, SS and FF    35.0 ps and 23.8 ps
-Skew over all registers, SS                48.1 ps (365.5 to 413.6 ps)
-Clock tree path in the SS model            307.7 to 397.2 ps (minimum and maximum, both edges)
-Clock tree path in the FF model            199.0 to 248.9 ps (minimum and maximum, both edges)
+Mean arrival at the registers, SS          395.2 ps
+Mean arrival at the registers, FF          249.6 ps
+Spread at the port registers, SS and FF    34.7 ps and 23.0 ps
+Skew over all registers, SS                50.1 ps (369.9 to 420.0 ps)
+Clock tree path in the SS model            311.7 to 398.8 ps (minimum and maximum, both edges)
+Clock tree path in the FF model            202.3 to 251.4 ps (minimum and maximum, both edges)
 =========================================  ==================================================================
 
 The Liberty models carry the insertion delay as the minimum and maximum clock tree path of ``clk``, which a
@@ -308,22 +308,22 @@ They rest on the typical-only macro views and are estimates.
 =======================  ======  ====================================================================
 Interface                Model   Largest setup, largest hold, latest clock to output (ps)
 =======================  ======  ====================================================================
-``tm_*``                 SS      -162.1, 256.6, 489.4
-``tm_*``                 FF      -131.2, 181.2, 295.5
-``cls_*``                SS      -198.2, 240.1, 569.6
-``cls_*``                FF      -146.7, 173.4, 321.8
-``mtx_*`` and ``mrx_*``  SS      -1.6, 276.5, 600.5
-``mtx_*`` and ``mrx_*``  FF      -17.6, 180.4, 351.8
-``test_*``               SS      -122.4, 266.4, 616.5
-``test_*``               FF      -94.8, 184.4, 363.6
+``tm_*``                 SS      -167.3, 259.8, 492.7
+``tm_*``                 FF      -135.3, 184.5, 298.1
+``cls_*``                SS      -203.0, 245.0, 576.4
+``cls_*``                FF      -150.8, 177.7, 325.9
+``mtx_*`` and ``mrx_*``  SS      -1.2, 267.5, 604.9
+``mtx_*`` and ``mrx_*``  FF      -16.3, 178.4, 355.8
+``test_*``               SS      -138.9, 272.0, 610.3
+``test_*``               FF      -107.2, 189.3, 374.0
 =======================  ======  ====================================================================
 
 The figures are taken over the 59 ports that ``make compare-model`` compares (every single-bit port of each
-interface and the lowest, middle and highest bit of each bus), from the models of run 15. Setup and hold count
+interface and the lowest, middle and highest bit of each bus), from the models of run 17. Setup and hold count
 from the ``clk`` pin, so a negative setup lets data arrive after the edge. ``make compare-model`` found the
 models' setup, hold and latest clock to output equal to the block's own figures on these ports to 0.01 ps. The
-block's earliest clock to output lies 20.3 to 28.4 ps below the model's arc at SS and 10.9 to 14.8 ps below it at
-FF (section 9).
+block's earliest clock to output lies 20.3 to 28.4 ps below the model's arc at SS and 11.1 to 15.2 ps below it at
+FF (section 9), so ``make compare-model`` fails on those 62 figures at each corner.
 
 8.3 Constraints
 ---------------
@@ -387,7 +387,7 @@ typical macro timing. Every figure that rests on them is an estimate. These incl
 paths through the BIST multiplexers, macro hold, the model arcs that reach a macro, the IR drop and the power.
 
 Each model has one clock-to-output arc for each output, written from the latest arrival. The block's earliest
-arrival at an output lies below it (run 15, section 8 of its record), so a chip-top hold check on a block output
+arrival at an output lies below it (run 17, section 8 of its record), so a chip-top hold check on a block output
 that reads the FF model is optimistic by up to that difference and must keep it as margin. The models' setup and
 hold arcs of the inputs equal the block's own figures without derates, and OpenSTA applies no derate to them.
 

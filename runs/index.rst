@@ -98,6 +98,21 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
                  swaps,
                  extracted)
 16   dafdd02     sign-off run     24              +2.5     0        +1.2    n/a       0      n/a        n/a
+17   e93bfc1     detailed         24              +4.3     0        +4.6    n/a       n/a    95,307     15,918
+                 placement
+                 (clean build)
+17   e93bfc1     clock tree       24              +1.6     0        +3.1    n/a       n/a    108,776    17,653
+17   e93bfc1     global route     24              -24.4    -276.5   +0.6    0         n/a    109,937    17,982
+17   e93bfc1     detailed route   24              -21.0    n/a      -6.4    n/a       0      n/a        n/a
+                 (extracted)
+17   e93bfc1     ECO round 1      24              +3.0     0        +2.0    n/a       0      n/a        n/a
+                 (flavour
+                 swaps,
+                 extracted)
+17   e93bfc1     sign-off run     24              +4.2     0        +2.0    n/a       0      n/a        n/a
+17   249d482     release run      24              +4.2     0        +2.0    n/a       0      n/a        n/a
+                 (same layout,
+                 --release)
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.
@@ -120,3 +135,4 @@ The area is the placed standard-cell area without taps and macros. The records f
 * Run 14, timing model against the block at its ports: ``r14_timing_model.rst``
 * Run 15 (the release run of the clock-gated netlist): ``r15_release.rst``
 * Run 16 (the ECO stage by flavour swaps, on run 15's routed database): ``r16_eco_swaps.rst``
+* Run 17 (release 1.0: one ``make signoff`` of one commit from an empty build folder): ``r17_release.rst``

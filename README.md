@@ -7,65 +7,81 @@ Upstream frames from the MAC are decapsulated, and the MSS option of TCP SYNs is
 classifier. Configuration packets arrive in band and are answered on the upstream output. Memory BIST runs
 March C- on all macros, and every flop is on one of 16 scan chains.
 
-![chilaw_mtu, final layout of run 16](runs/layout.png)
+![chilaw_mtu, final layout of run 17](runs/layout.png)
 
-The picture shows the final layout of run 16 (runs/r16_eco_swaps.rst), whose cells and wires are those of run 15,
-drawn by `make layout-image
-IMAGE_STAGE=final`: the session table in two columns at the west edge, the elastic buffer in the south of the
-downstream lane, the clamp table at the east edge, scan flops in dark blue, other cells in light blue, clock tree
-buffers and clock gate clones in red, and the bus pins on the north and south edges.
+The picture shows the final layout of run 17 (runs/r17_release.rst), drawn by the two commands of `make
+layout-image IMAGE_STAGE=final`: the session table in two columns at the west edge, the elastic buffer in the
+south of the downstream lane, the clamp table at the east edge, scan flops in dark blue, other cells in light
+blue, clock tree buffers and clock gate clones in red, and the bus pins on the north and south edges.
 
-**Status: SIGNOFF PASS on run 16, not yet from a clean build; release 1.0 not built.** Run 16 repaired the routed layout of run 15, the release run of the
-clock-gated netlist (88,296 logic cells, 147 clock gates split into 1,412 clones that take the place of leaf
-buffers, a buffer at every port but `clk`, M8 and M9 straps every 5.4 um), in its ECO stage by threshold voltage
-swaps alone: 31 cells to the fastest flavour for setup, 68 to the slowest (and three clock gate clones to the
-fastest) for hold, and 2 slew drivers to the fastest (runs/r16_eco_swaps.rst). No cell moved and no wire changed, so the layout keeps the 0 markers
-of run 15's detailed route. `make signoff` of commit dafdd02 ran in run 15's build folder, whose stamps showed every
-stage up to detailed routing unchanged (stages to detailed routing from a clean clone of commit b146452, with the
-same stage inputs), so the result is not yet one `make signoff` of one commit from an empty folder, which release
-1.0 needs. Its sign-off run (`signoff run signoff/chilaw_mtu.toml -j 10 --record`) ended in SIGNOFF PASS with 28
-checks passed and none open (signoff/pending is empty): setup +2.5 ps at SS, hold +1.2 ps at FF, worst slew
-306.2 ps, IR drop 1.58% and 1.39%, 202.6 mW. The views for chip integration (doc/integration.rst) were built from this final
-layout.
+**Status: SIGNOFF PASS from one `make signoff` of commit e93bfc1 in an empty build folder (run 17); release 1.0
+signed off by `signoff run --release`.** Run 17 built the clock-gated netlist (88,296 logic cells, 147 clock gates split into 1,412
+clones that take the place of leaf buffers, a buffer at every port but `clk`, M8 and M9 straps every 5.4 um) from
+synthesis to GDS and the views in one call. Its ECO stage repaired the routed layout by threshold voltage swaps
+alone (38 cells to the fastest flavour for setup, 69 for hold, four of them clock gate clones), so no cell moved
+and the layout kept the 0 markers of detailed routing. The sign-off run of `make signoff` (`signoff run
+signoff/chilaw_mtu.toml -j 10 --record`) ended in SIGNOFF PASS with 27 checks passed and none open
+(signoff/pending is empty; the lock check had nothing to compare in that clone): setup +4.2 ps at SS, hold
++2.0 ps at FF, worst slew 319.8 ps against 320 ps, IR drop 1.59% and 1.40%, 202.7 mW. `signoff run signoff/chilaw_mtu.toml --release -j 14` on the same build folder, from the project's checkout at
+commit 249d482 (e93bfc1 and the run's runs/signoff.csv), then ended in SIGNOFF PASS with 29 checks passed, the
+lock and record checks among them: this is release 1.0. The
+margins are small (runs/r17_release.rst, section 9). The views for chip integration (doc/integration.rst) were
+built from this final layout.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are listed in runs/index.rst. Bench, coverage and mutant figures
-come from `signoff run signoff/chilaw_mtu.toml --only lock,design,bench,coverage,mutants` in `.ci/run` on a
-fresh clone of commit 817945c. Layout figures of run 16 come from the whole `signoff run` of `make signoff`
-(commit dafdd02) on the run's final layout, and from the project's own checks beside it; the stages up to
-detailed routing are run 15's (commit b146452).
+Each figure names the run that made it. Runs are listed in runs/index.rst. The figures of run 17 come from the
+whole `signoff run` of `make signoff` of commit e93bfc1 from an empty build folder, and from the project's own
+checks beside it; runs/signoff.csv holds its recorded figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Downstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | bench `+test=workload`, CI of commit 817945c |
-| Upstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | bench `+test=workload`, CI of commit 817945c |
-| Upstream latency, TCP header word to first word out | at most 16 cycles | 16 | bench, CI of commit 817945c |
-| Memory BIST, start to done | at most 6,000 cycles | 2,709 (command), 2,583 (pin) | bench, CI of commit 817945c |
-| Coverage, lines and branches | 90% | 100% and 100% | CI of commit 817945c |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control (one survivor, listed in runs/r14) | CI of commit 817945c; sign-off mutants pass in run 16 |
-| Logic cells after synthesis (buffers and ties aside) | at most 150,000 (limits file) | 88,296 | run 15 |
-| Die area | at most 64,826 um2 (goal) | 60,653 um2 (280.80 x 216.00 um) | run 15 |
-| Outline | 1.3:1, long edges north and south | die 1.300, core 1.306 | run 15, own check |
-| Setup at SS, 833 ps | WNS 0 | +2.5 ps, sign-off (-28.4 ps in run 15 before the flavour swaps) | run 16 |
-| Hold at SS, TT and FF | 0 | +1.2 ps at FF, +6.7 ps at TT, +14.6 ps at SS, sign-off | run 16 |
-| Slew at every pin | at most 320 ps | 306.2 ps worst at SS, none over, sign-off | run 16 |
-| Buffer at every port | every switching port | pass, sign-off | run 16 |
-| Clock skew, registers, SS | about 30 ps (plan) | 48.1 ps range on the extracted final layout (31.1 ps at FF), 35.0 ps at the port registers | run 16, own check |
-| Clock slew at every clock-tree pin | at most 60 ps | 57.5 ps worst, none over, SS, extracted | run 16, own check |
-| Static IR drop, each rail | at most 2% | 1.58% VDD, 1.39% VSS, sign-off | run 16 |
-| Power | macros within the limits file | pass, 202.6 mW in all | run 16 |
-| Global route overflow | 0 | 0 | run 15 |
-| Detailed route markers, DRC, LVS | 0, pass, pass | 0 after six iterations (run 15's route, which the flavour swaps keep); sign-off drc, lvs and routing pass | run 16 |
-| Final netlist against the RTL, equivalence, gate simulation, crossings, structure | pass | pass | run 16 |
-| SLVT share | at most 28% | 2.39% | run 16, own check |
-| Scan chains | 16, lengths within 10% | 16, 1,760 to 1,761 flops, every flop storing its register value | run 16, own check |
+| Downstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | run 17, sign-off bench (`+test=workload`) |
+| Upstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | run 17, sign-off bench (`+test=workload`) |
+| Upstream latency, TCP header word to first word out | at most 16 cycles | 16 | run 17, sign-off bench |
+| Memory BIST, start to done | at most 6,000 cycles | 2,709 (command), 2,583 (pin) | run 17, sign-off bench |
+| Coverage, lines and branches | 90% | 100% and 100% | run 17, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control (one survivor, listed in runs/r14) | run 17, sign-off |
+| Logic cells after synthesis (buffers and ties aside) | at most 150,000 (limits file) | 88,296 | run 17 |
+| Die area | at most 64,826 um2 (goal) | 60,653 um2 (280.80 x 216.00 um) | run 17 |
+| Outline | 1.3:1, long edges north and south | die 1.300, core 1.306 | run 17, own check |
+| Setup at SS, 833 ps | WNS 0 | +4.2 ps, sign-off (-21.0 ps before the flavour swaps) | run 17 |
+| Hold at SS, TT and FF | 0 | +2.0 ps at FF, +8.3 ps at TT, +18.0 ps at SS, sign-off (-6.4 ps at FF before the swaps) | run 17 |
+| Slew at every pin | at most 320 ps | 319.8 ps worst at SS, none over, sign-off | run 17 |
+| Buffer at every port | every switching port | pass, sign-off | run 17 |
+| Clock skew, registers, SS | about 30 ps (plan) | 50.1 ps range on the extracted final layout (30.4 ps at FF), 34.7 ps at the port registers | run 17, own check |
+| Clock slew at every clock-tree pin | at most 60 ps | 54.9 ps worst, none over, SS, extracted | run 17, own check |
+| Static IR drop, each rail | at most 2% | 1.59% VDD, 1.40% VSS, sign-off | run 17 |
+| Power | macros within the limits file | pass, 202.7 mW in all | run 17 |
+| Global route overflow | 0 | 0 | run 17 |
+| Detailed route markers, DRC, LVS | 0, pass, pass | 0 after seven iterations; sign-off drc, lvs and routing pass | run 17 |
+| Final netlist against the RTL, equivalence, gate simulation, crossings, structure | pass | pass | run 17 |
+| SLVT share | at most 28% | 2.40% | run 17, own check |
+| Scan chains | 16, lengths within 10% | 16, 1,760 to 1,761 flops, every flop storing its register value | run 17, own check |
 
 The planned size was corrected to 75,000 logic cells after the first synthesis, because ASAP7 has no enable
 flop and its scan flop has only an inverted output. The design has 28,167 flops. Synthesis gates every register
 whose enable is shared by 16 flops or more, keeps the port registers ungated and the register copies of the RTL
 apart, and maps every flop with an inverter behind its QN, so the netlist is 18% above the planned size and well
 within the ceiling.
+
+## Closed and open
+
+Closed: every limit and goal of the sign-off configuration, in one `make signoff` of one commit from an empty
+build folder (run 17), with the project's own checks and their planted-fault tests, and release 1.0 (`signoff
+run --release`, SIGNOFF PASS). Open, each with its figure
+in runs/r17_release.rst:
+
+- The margins are small: +4.2 ps of setup at SS, +2.0 ps of hold at FF, and 0.2 ps of slew at one scan input
+  (`cls_data[403]`). The ECO's flavour round aims at 3 ps and 2 ps and repairs slew only above the limit.
+- Both SRAM macros have typical views only, so the paths through them, the IR drop and the power are estimates.
+- The timing models carry one clock-to-output arc per output, from the latest arrival: a chip-top hold check on
+  a block output that reads the FF model is optimistic by up to 15.2 ps (`make compare-model` fails on it).
+- The clock tree spreads 50.1 ps over all registers at SS, against the plan's aim of about 30 ps.
+- One control mutant survives (runs/r14_gated_layout.rst).
+- Global placement does not repeat exactly at a fixed thread count, so a rebuild can differ slightly from run 17.
+- The ECO's second round (buffers and a detailed route), not needed in run 17, can stop on `DRT-1231` at pins of
+  kept nets; detailed routing peaks at 47.6 GB on this 48 GB machine.
 
 ## Running
 
@@ -109,7 +125,11 @@ Two reports read the results of a run: `make compare-model` times the ports of t
 Liberty models at SS and FF and fails on a difference over 5 ps, and `make power-groups` sums sign-off's power
 of each instance into macros, clock tree, registers and logic and checks the sum against sign-off's total.
 Each has a planted-fault test (`test-compare-model`, `test-power-groups`). `make bench-test TEST=name` runs one bench
-test, also those outside the sign-off runs. doc/bist.rst gives the BIST sequence for chip integration.
+test, also those outside the sign-off runs.
+On run 17's layout `make compare-model` fails, as on run 15's: setup, hold and the latest clock to output agree
+exactly, but the block's earliest clock to output lies 11.1 to 15.2 ps (FF) and 20.3 to 28.4 ps (SS) below the
+models' one arc per output, which is written from the latest arrival (a known limit in doc/integration.rst).
+`make power-groups` passes (runs/r17_release.rst, section 8). doc/bist.rst gives the BIST sequence for chip integration.
 
 ## Layout of the repository
 
