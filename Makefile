@@ -31,7 +31,8 @@ $(STAMP_DIR)/%.sha: FORCE
  test-scan-sim test-fourstate clock-tree check-targets test-clock-tree test-check-targets \
         own-checks own-tests signoff compare-model test-compare-model check-floorplan test-check-floorplan \
         test-flow-guards tests early place-report route-report layout-image power-groups test-power-groups \
-        function flow-ci ci clean views bench-test
+        function flow-ci ci clean views bench-test \
+        stage-checksums compare-builds test-compare-builds
 
 all: place check-floorplan
 
@@ -411,6 +412,30 @@ own-tests: $(BUILD_DIR)/final.odb
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
+# Checksums of every stage database, and their comparison with another build
+# of the same commit (make compare-builds OTHER_CHECKSUMS=path)
+STAGE_CHECKSUMS ?= $(BUILD_DIR)/reports/stage_checksums.txt
+OTHER_CHECKSUMS ?=
+
+stage-checksums:
+	scripts/stage_checksums.sh $(BUILD_DIR) $(STAGE_CHECKSUMS)
+
+compare-builds: stage-checksums
+	@[ -n "$(OTHER_CHECKSUMS)" ] || { echo "FAIL OTHER_CHECKSUMS is not set"; exit 1; }
+	scripts/compare_builds.sh $(STAGE_CHECKSUMS) $(OTHER_CHECKSUMS)
+
+# The comparison must fail on a copy whose detailed placement differs
+test-compare-builds: stage-checksums
+	@mkdir -p $(BUILD_DIR)/tests
+	sed 's/^\(placed.odb  *\)[0-9a-f]\{8\}/\100000000/' $(STAGE_CHECKSUMS) > $(BUILD_DIR)/tests/stage_checksums_moved.txt
+	@if scripts/compare_builds.sh $(STAGE_CHECKSUMS) $(BUILD_DIR)/tests/stage_checksums_moved.txt \
+	    > $(BUILD_DIR)/tests/compare_builds.log; then \
+	  echo "FAIL moved_placement: the comparison passed"; exit 1; \
+	fi
+	@grep -q "^FAIL placed.odb: " $(BUILD_DIR)/tests/compare_builds.log || \
+	  { echo "FAIL moved_placement: the comparison did not name placed.odb"; exit 1; }
+	@echo "PASS moved_placement: caught as $$(grep '^FAIL placed.odb' $(BUILD_DIR)/tests/compare_builds.log)"
+
 place-report: $(BUILD_DIR)/placed.odb
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOG_DIR)/8_congestion.log
 

@@ -91,6 +91,54 @@ proc load_built_stage {stage} {
   set_propagated_clock [all_clocks]
 }
 
+# Mirroring for wire length, cell by cell in order of name. optimize_mirroring
+# takes nets of equal length in the order of their addresses in memory, so two
+# runs of one database mirrored 39,615 and 39,617 cells. A cell is mirrored
+# only where its nets get shorter.
+proc net_length {nets} {
+  set length 0
+  foreach net $nets {
+    set box [$net getTermBBox]
+    incr length [expr {[$box dx] + [$box dy]}]
+  }
+  return $length
+}
+
+proc mirror_cells {{max_pins 64}} {
+  set flipped {R0 MY MY R0 MX R180 R180 MX}
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[$inst isCore] && ![$inst isFixed]} {
+      lappend names [$inst getName]
+    }
+  }
+  set mirrored 0
+  set saved 0
+  foreach name [lsort $names] {
+    set inst [$block findInst $name]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net in $nets || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[llength [$net getITerms]] > $max_pins} continue
+      lappend nets $net
+    }
+    if {![llength $nets]} continue
+    set before [net_length $nets]
+    set orient [$inst getOrient]
+    $inst setLocationOrient [dict get $flipped $orient]
+    set after [net_length $nets]
+    if {$after < $before} {
+      incr mirrored
+      incr saved [expr {$before - $after}]
+    } else {
+      $inst setLocationOrient $orient
+    }
+  }
+  puts [format "Mirrored %d cells, wire length %.1f um shorter" $mirrored [expr {$saved / 1000.0}]]
+}
+
 # The test pins are constant in every mode, so repair would leave their nets
 # unbuffered (test_mode reached 1 ns of slew at the clock gates). They are
 # freed for electrical repair. The margin (percent of the slew and capacitance

@@ -231,7 +231,7 @@ estimate_parasitics -placement
 # paths to the SE pins are timed in no mode, since every mode holds it.
 repair_hold_with_shift
 detailed_placement
-optimize_mirroring
+mirror_cells
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

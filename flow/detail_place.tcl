@@ -77,7 +77,7 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
-optimize_mirroring
+mirror_cells
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
