@@ -5,8 +5,9 @@
 
 # Usage: scripts/stage_checksums.sh BUILD_DIR OUT_FILE
 # OpenROAD writes a database byte for byte from its content, so two builds
-# compare by the SHA-256 of their files. Stages that a build lacks are listed
-# as missing.
+# compare by the SHA-256 of their files. The GDS is hashed without the time
+# stamps that the stream writer takes from the clock. Stages that a build
+# lacks are listed as missing.
 
 set -euo pipefail
 
@@ -17,11 +18,15 @@ files="synth/chilaw_mtu.v floorplan.odb scan.odb pdn.odb global_place.odb scan_c
 
 mkdir -p "$(dirname "$out")"
 for file in $files; do
-  if [ -f "$build/$file" ]; then
-    printf '%-20s %s\n' "$file" "$(sha256sum "$build/$file" | cut -d' ' -f1)"
+  if [ ! -f "$build/$file" ]; then
+    sum=missing
+  elif [ "$file" = final.gds ]; then
+    sum=$(scripts/gds_digest.py "$build/$file")
   else
-    printf '%-20s %s\n' "$file" missing
+    sum=$(sha256sum "$build/$file")
+    sum=${sum%% *}
   fi
+  printf '%-20s %s\n' "$file" "$sum"
 done > "$out.part"
 mv "$out.part" "$out"
 cat "$out"
