@@ -172,19 +172,30 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(KLAYOUT_TECH)
 	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/13_gds.log
 
-# Liberty models of the block and its pin order. Each corner is modelled in a
-# session of its own, because with both loaded the fast model takes the slow
-# corner's clock-to-output.
-VIEW_FILES := $(DESIGN).v $(DESIGN)_power.v $(DESIGN).lef $(DESIGN).spef $(DESIGN)_ss.lib $(DESIGN)_ff.lib \
-              $(DESIGN)_pin_order.csv $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_mbist.sdc $(DESIGN).scan_chains
+# Liberty models of the block and its pin order. Each mode and corner is
+# modelled in a session of its own, because with both corners loaded the fast
+# model takes the slow corner's clock-to-output. A session writes the model of
+# each check that the corner is signed off for: setup and hold at SS, hold at
+# FF.
+VIEW_MODES  := func shift mbist
+MODEL_FILES := $(foreach mode,$(VIEW_MODES),$(addprefix $(DESIGN)_$(mode)_,ss_setup.lib ss_hold.lib ff_hold.lib))
+MODE_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc)
+VIEW_FILES := $(DESIGN).v $(DESIGN)_power.v $(DESIGN).lef $(DESIGN).spef $(MODEL_FILES) $(DESIGN)_pin_order.csv \
+              $(MODE_SDC_FILES) $(DESIGN).scan_chains
 
-views: $(BUILD_DIR)/final.odb flow/timing_model.tcl flow/pin_order.tcl flow/mode_sdc.tcl $(SLOW_LIBS) $(FAST_LIBS)
+views: $(BUILD_DIR)/final.odb flow/timing_model.tcl flow/pin_order.tcl flow/mode_sdc.tcl $(SLOW_LIBS) $(FAST_LIBS) \
+       $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS)
 	@mkdir -p $(LOG_DIR)
-	rm -f $(addprefix $(BUILD_DIR)/views/$(DESIGN)_,ss.lib ff.lib pin_order.csv func.sdc shift.sdc mbist.sdc)
-	VIEW_CORNER=slow $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOG_DIR)/14_timing_model_slow.log
-	VIEW_CORNER=fast $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOG_DIR)/14_timing_model_fast.log
+	rm -f $(addprefix $(BUILD_DIR)/views/,$(MODEL_FILES) $(MODE_SDC_FILES) $(DESIGN)_pin_order.csv $(DESIGN)_ss.lib \
+	  $(DESIGN)_ff.lib)
+	for mode in $(VIEW_MODES); do \
+	  for corner in slow fast; do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/timing_model.tcl 2>&1 \
+	      | tee $(LOG_DIR)/14_timing_model_$${mode}_$$corner.log || exit 1; \
+	  done; \
+	done
 	$(OPENROAD) flow/pin_order.tcl 2>&1 | tee $(LOG_DIR)/14_pin_order.log
-	for mode in func shift mbist; do \
+	for mode in $(VIEW_MODES); do \
 	  VIEW_MODE=$$mode $(OPENROAD) flow/mode_sdc.tcl 2>&1 | tee $(LOG_DIR)/14_sdc_$$mode.log || exit 1; \
 	done
 	$(MAKE) scan-chains DFT_DB=$(BUILD_DIR)/final.odb
@@ -193,9 +204,10 @@ views: $(BUILD_DIR)/final.odb flow/timing_model.tcl flow/pin_order.tcl flow/mode
 	done
 	@echo "Views: $(words $(VIEW_FILES)) files in $(BUILD_DIR)/views"
 
-# The Liberty models against the block's own timing at its ports. Each corner
-# takes one session on the block and one on the model. It is a report, and
-# the views do not wait for it.
+# The Liberty models against the block's own timing at its ports. Each mode
+# and corner takes one session on the block, and each model one on the model
+# with the figures of its own check. It is a report, and the views do not wait
+# for it.
 MODEL_COMPARE_DIR ?= $(BUILD_DIR)/model_compare
 export MODEL_COMPARE_DIR
 
@@ -204,41 +216,66 @@ export MODEL_COMPARE_DIR
 export MODEL_COMPARE_PREFIXES := tm_ cls_ mtx_ mrx_ test_
 export MODEL_TOLERANCE        := 5
 
-compare-model: $(SLOW_LIBS) $(FAST_LIBS)
+compare-model: $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS)
 	@mkdir -p $(MODEL_COMPARE_DIR)
 	@status=0; \
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner COMPARE_SIDE=block $(OPENROAD) flow/compare_model.tcl \
-	    > $(MODEL_COMPARE_DIR)/block_$$corner.log 2>&1 || { tail -3 $(MODEL_COMPARE_DIR)/block_$$corner.log; status=1; continue; }; \
-	  VIEW_CORNER=$$corner COMPARE_SIDE=model $(OPENROAD) flow/compare_model.tcl 2>&1 \
-	    | tee $(MODEL_COMPARE_DIR)/model_$$corner.log | grep -E '^(PASS|FAIL|FLOW FAIL|Table)' || status=1; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in slow fast; do \
+	    tag=$$([ $$corner = slow ] && echo ss || echo ff); \
+	    checks=$$([ $$corner = slow ] && echo "setup hold" || echo hold); \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner COMPARE_SIDE=block $(OPENROAD) flow/compare_model.tcl \
+	      > $(MODEL_COMPARE_DIR)/block_$${mode}_$$tag.log 2>&1 \
+	      || { tail -3 $(MODEL_COMPARE_DIR)/block_$${mode}_$$tag.log; status=1; continue; }; \
+	    for check in $$checks; do \
+	      VIEW_MODE=$$mode VIEW_CORNER=$$corner MODEL_CHECK=$$check COMPARE_SIDE=model \
+	        $(OPENROAD) flow/compare_model.tcl 2>&1 | tee $(MODEL_COMPARE_DIR)/model_$${mode}_$${tag}_$$check.log \
+	        | grep -E '^(PASS|FAIL|FLOW FAIL|Table)' || status=1; \
+	    done; \
+	  done; \
 	done; \
 	exit $$status
 
-# The comparison must fail on a slow model whose tm_valid setup (data rising)
-# is 20 ps later than written, naming that figure. It reuses the block figures
-# of compare-model.
+# The comparison must fail on each planted fault, naming the figure: a func
+# setup model at SS whose tm_valid setup (data rising) is 20 ps later than
+# written, and a func hold model at FF that carries the latest clock to
+# output, as the single model of release 1.0 did. Both reuse the block
+# figures of compare-model.
 MODEL_FAULT_DIR := $(MODEL_COMPARE_DIR)/fault
 
 test-compare-model:
 	@mkdir -p $(MODEL_FAULT_DIR)
-	cp $(MODEL_COMPARE_DIR)/block_ss.tsv $(MODEL_COMPARE_DIR)/wrapper_ss.v $(MODEL_FAULT_DIR)/
+	cp $(MODEL_COMPARE_DIR)/block_func_ss.tsv $(MODEL_COMPARE_DIR)/wrapper_func_ss.v \
+	  $(MODEL_COMPARE_DIR)/block_func_ff.tsv $(MODEL_COMPARE_DIR)/wrapper_func_ff.v $(MODEL_FAULT_DIR)/
 	awk 'index($$0, "pin(\"tm_valid\")") {pin = 1} pin && /setup_rising/ {setup = 1} \
 	  setup && /values\(/ {split($$0, part, "\""); $$0 = part[1] "\"" sprintf("%.5f", part[2] + 20) "\"" part[3]; \
-	  pin = 0; setup = 0} {print}' $(BUILD_DIR)/views/$(DESIGN)_ss.lib > $(MODEL_FAULT_DIR)/$(DESIGN)_ss.lib
-	@diff $(BUILD_DIR)/views/$(DESIGN)_ss.lib $(MODEL_FAULT_DIR)/$(DESIGN)_ss.lib || true
-	@if VIEW_CORNER=slow COMPARE_SIDE=model MODEL_COMPARE_DIR=$(MODEL_FAULT_DIR) \
-	    MODEL_COMPARE_LIB=$(MODEL_FAULT_DIR)/$(DESIGN)_ss.lib $(OPENROAD) flow/compare_model.tcl \
-	    > $(MODEL_FAULT_DIR)/model_slow.log 2>&1; then \
+	  pin = 0; setup = 0} {print}' $(BUILD_DIR)/views/$(DESIGN)_func_ss_setup.lib \
+	  > $(MODEL_FAULT_DIR)/$(DESIGN)_func_ss_setup.lib
+	@diff $(BUILD_DIR)/views/$(DESIGN)_func_ss_setup.lib $(MODEL_FAULT_DIR)/$(DESIGN)_func_ss_setup.lib || true
+	@if VIEW_MODE=func VIEW_CORNER=slow MODEL_CHECK=setup COMPARE_SIDE=model MODEL_COMPARE_DIR=$(MODEL_FAULT_DIR) \
+	    MODEL_COMPARE_LIB=$(MODEL_FAULT_DIR)/$(DESIGN)_func_ss_setup.lib $(OPENROAD) flow/compare_model.tcl \
+	    > $(MODEL_FAULT_DIR)/model_func_ss_setup.log 2>&1; then \
 	  echo "FAIL shifted_setup: the comparison passed"; \
 	  exit 1; \
 	fi; \
-	if ! grep -q "^FAIL model_difference tm_valid setup_rise " $(MODEL_FAULT_DIR)/model_slow.log; then \
+	if ! grep -q "^FAIL model_difference tm_valid setup_rise " $(MODEL_FAULT_DIR)/model_func_ss_setup.log; then \
 	  echo "FAIL shifted_setup: the comparison did not report tm_valid setup_rise"; \
 	  exit 1; \
 	fi; \
-	grep "^FAIL model_difference tm_valid " $(MODEL_FAULT_DIR)/model_slow.log; \
+	grep "^FAIL model_difference tm_valid " $(MODEL_FAULT_DIR)/model_func_ss_setup.log; \
 	echo "PASS shifted_setup: caught as tm_valid setup_rise"
+	@if VIEW_MODE=func VIEW_CORNER=fast MODEL_CHECK=hold COMPARE_SIDE=model MODEL_COMPARE_DIR=$(MODEL_FAULT_DIR) \
+	    MODEL_COMPARE_LIB=$(BUILD_DIR)/timing_model/func/$(DESIGN)_func_ff_latest.lib $(OPENROAD) \
+	    flow/compare_model.tcl > $(MODEL_FAULT_DIR)/model_func_ff_hold.log 2>&1; then \
+	  echo "FAIL latest_output: the comparison passed"; \
+	  exit 1; \
+	fi; \
+	if ! grep -q "^FAIL model_difference tm_ready clk_to_out_min_rise " $(MODEL_FAULT_DIR)/model_func_ff_hold.log; then \
+	  echo "FAIL latest_output: the comparison did not report tm_ready clk_to_out_min_rise"; \
+	  exit 1; \
+	fi; \
+	grep "^FAIL model_difference tm_ready " $(MODEL_FAULT_DIR)/model_func_ff_hold.log; \
+	echo "PASS latest_output: caught as tm_ready clk_to_out_min_rise, $$(grep -c '^FAIL model_difference' \
+	  $(MODEL_FAULT_DIR)/model_func_ff_hold.log) figures off"
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -1,5 +1,5 @@
 # ==============================================================================
-# compare_model.tcl  Liberty model against the block's timing at its ports
+# compare_model.tcl  Liberty models against the block's timing at its ports
 # ==============================================================================
 
 source flow/common.tcl
@@ -11,15 +11,30 @@ if {![dict exists $corner_tags $corner]} {
 }
 set tag [dict get $corner_tags $corner]
 
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
+if {$mode ni {func shift mbist}} {
+  fail "VIEW_MODE must be func, shift or mbist, not '$mode'"
+}
+
 set side [expr {[info exists ::env(COMPARE_SIDE)] ? $::env(COMPARE_SIDE) : ""}]
 if {$side ni {block model}} {
   fail "COMPARE_SIDE must be block or model, not '$side'"
 }
 
+# The block side measures every figure, a model side those of its own check
+set check [expr {[info exists ::env(MODEL_CHECK)] ? $::env(MODEL_CHECK) : ""}]
+if {$side eq "block"} {
+  set checks {setup hold}
+} elseif {$check in {setup hold}} {
+  set checks [list $check]
+} else {
+  fail "MODEL_CHECK must be setup or hold, not '$check'"
+}
+
 set compare_dir  $::env(MODEL_COMPARE_DIR)
-set figures_file $compare_dir/block_$tag.tsv
-set wrapper_file $compare_dir/wrapper_$tag.v
-set table_file   $compare_dir/model_compare_$tag.csv
+set figures_file $compare_dir/block_${mode}_$tag.tsv
+set wrapper_file $compare_dir/wrapper_${mode}_$tag.v
+set table_file   $compare_dir/model_compare_${mode}_${tag}_$check.csv
 file mkdir $compare_dir
 
 # ------------------------------------------------------------------------------
@@ -27,10 +42,10 @@ file mkdir $compare_dir
 # ------------------------------------------------------------------------------
 
 # These are the copies without set_driving_cell that timing_model.tcl left
-# beside the model, so both sides see ideal input and clock edges
+# beside the models, so both sides see ideal input and clock edges
 set sdc_files {}
-foreach source_file $::env(FUNC_SDC) {
-  set copy_file $build_dir/timing_model/[file rootname [file tail $source_file]]_$tag.sdc
+foreach source_file [list constraints/${design}_$mode.sdc constraints/$design.sdc] {
+  set copy_file $build_dir/timing_model/$mode/[file rootname [file tail $source_file]]_$tag.sdc
   if {![file exists $copy_file]} {
     fail "constraints copy $copy_file is missing"
   }
@@ -87,15 +102,16 @@ proc output_figure {port transition min_max} {
   return [expr {$found eq "" ? "" : [sta::time_sta_ui $found]}]
 }
 
+# Each quantity with the check that it serves
 set quantities {
-  input   setup_rise            rise  max  input_figure
-  input   setup_fall            fall  max  input_figure
-  input   hold_rise             rise  min  input_figure
-  input   hold_fall             fall  min  input_figure
-  output  clk_to_out_max_rise   rise  max  output_figure
-  output  clk_to_out_max_fall   fall  max  output_figure
-  output  clk_to_out_min_rise   rise  min  output_figure
-  output  clk_to_out_min_fall   fall  min  output_figure
+  input   setup_rise            rise  max  input_figure   setup
+  input   setup_fall            fall  max  input_figure   setup
+  input   hold_rise             rise  min  input_figure   hold
+  input   hold_fall             fall  min  input_figure   hold
+  output  clk_to_out_max_rise   rise  max  output_figure  setup
+  output  clk_to_out_max_fall   fall  max  output_figure  setup
+  output  clk_to_out_min_rise   rise  min  output_figure  hold
+  output  clk_to_out_min_fall   fall  min  output_figure  hold
 }
 
 # {port direction quantity condition value ...} for the chosen ports, with the
@@ -109,8 +125,8 @@ proc measure {ports} {
     }
     foreach {name direction} $ports {
       set port [get_ports $name]
-      foreach {wanted quantity transition min_max figure} $::quantities {
-        if {$wanted ne $direction} continue
+      foreach {wanted quantity transition min_max figure served} $::quantities {
+        if {$wanted ne $direction || $served ni $::checks} continue
         lappend figures [list $name $direction $quantity $condition [$figure $port $transition $min_max]]
       }
     }
@@ -133,8 +149,9 @@ if {$side eq "block"} {
     fail "parasitics $spef_file are older than $db_file"
   }
 
+  # The libraries that the models were written from
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-  set lib_files [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+  set lib_files [expr {$corner eq "slow" ? $::env(ECO_SLOW_LIBS) : $::env(ECO_FAST_LIBS)}]
   foreach file [concat $lib_files $::env(MACRO_LIBS)] {
     read_liberty $file
   }
@@ -150,8 +167,8 @@ if {$side eq "block"} {
   # Ports of each interface
   # ----------------------------------------------------------------------------
 
-  # Every single-bit port of an interface, and the lowest, middle and highest
-  # bit of each bus. Ports held by the mode have no timing and are left out.
+  # Every port of an interface, but only the lowest, middle and highest bit of
+  # a bus wider than 16. Ports held by the mode have no timing and are left out.
   set groups {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -169,7 +186,7 @@ if {$side eq "block"} {
     set found 0
     foreach base [lsort [dict keys $groups ${prefix}*]] {
       set bits [lsort -integer -index 2 [dict get $groups $base]]
-      if {[llength $bits] > 1} {
+      if {[llength $bits] > 16} {
         set bits [lsort -unique [list [lindex $bits 0] [lindex $bits [expr {[llength $bits] / 2}]] \
                                   [lindex $bits end]]]
         set bits [lsort -integer -index 2 $bits]
@@ -188,7 +205,7 @@ if {$side eq "block"} {
       fail "no port of prefix $prefix to compare"
     }
   }
-  puts "Ports: [expr {[llength $ports] / 2}] compared, held by the mode: $held"
+  puts "Ports: [expr {[llength $ports] / 2}] compared in $mode, held by the mode: $held"
 
   # ----------------------------------------------------------------------------
   # Block figures and the model's wrapper
@@ -228,7 +245,7 @@ if {$side eq "block"} {
 # Model: library, wrapper and the same constraints
 # ------------------------------------------------------------------------------
 set model_file [expr {[info exists ::env(MODEL_COMPARE_LIB)] ? $::env(MODEL_COMPARE_LIB) :
-                      "$build_dir/views/${design}_$tag.lib"}]
+                      "$build_dir/views/${design}_${mode}_${tag}_$check.lib"}]
 foreach file [list $model_file $figures_file $wrapper_file] {
   if {![file exists $file]} {
     fail "$file is missing"
@@ -292,8 +309,8 @@ set misses {}
 set worst 0.0
 set worst_row ""
 dict for {name direction} $ports {
-  foreach {wanted quantity transition min_max figure} $quantities {
-    if {$wanted ne $direction} continue
+  foreach {wanted quantity transition min_max figure served} $quantities {
+    if {$wanted ne $direction || $served ne $check} continue
     set values {}
     foreach condition {nominal ocv} {
       foreach source {block_figures model_figures} {
@@ -309,7 +326,7 @@ dict for {name direction} $ports {
     if {$difference eq ""} {
       lappend misses "FAIL model_missing $name $quantity block '$block' model '$model'"
     } else {
-      if {abs($difference) > abs($worst)} {
+      if {$worst_row eq "" || abs($difference) > abs($worst)} {
         set worst $difference
         set worst_row "$name $quantity"
       }
@@ -320,12 +337,13 @@ dict for {name direction} $ports {
   }
 }
 close $handle
-puts "Table: $table_file ($rows rows, $corner corner, model $model_file)"
+puts "Table: $table_file ($rows rows, $mode mode, $corner corner, $check model $model_file)"
 
 foreach miss $misses {
   puts $miss
 }
 if {[llength $misses]} {
-  fail "[llength $misses] of $rows model figures missing or more than $tolerance ps off the block at the $corner corner"
+  fail "[llength $misses] of $rows $check figures of $mode missing or more than $tolerance ps off the block at the\
+        $corner corner"
 }
-puts "PASS model_compare $corner: $rows figures within $tolerance ps, worst $worst ps at $worst_row"
+puts "PASS model_compare $mode $tag $check: $rows figures within $tolerance ps, worst $worst ps at $worst_row"

@@ -21,7 +21,15 @@ foreach file [list $build_dir/final.odb $spef_file] {
 # ------------------------------------------------------------------------------
 # Database and parasitics
 # ------------------------------------------------------------------------------
-read_libraries
+
+# The run-time copies of the ECO pass the clock through every clock gate, so
+# the mean arrival counts every register in shift and mbist too. With the
+# kit's views the registers behind a gate whose test enable the mode holds at
+# 1 had no clock arrival.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach file [concat $::env(ECO_SLOW_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $file
+}
 read_db $build_dir/final.odb
 read_spef $spef_file
 

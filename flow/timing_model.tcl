@@ -1,5 +1,5 @@
 # ==============================================================================
-# timing_model.tcl  Liberty timing model of the block at one corner
+# timing_model.tcl  Liberty timing models of one mode and corner
 # ==============================================================================
 
 source flow/common.tcl
@@ -11,10 +11,29 @@ if {![dict exists $corner_tags $corner]} {
 }
 set tag [dict get $corner_tags $corner]
 
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
+if {$mode ni {func shift mbist}} {
+  fail "VIEW_MODE must be func, shift or mbist, not '$mode'"
+}
+
+# Setup is signed off at SS and hold at SS and FF
+set checks [expr {$corner eq "slow" ? {setup hold} : {hold}}]
+
 set views_dir $build_dir/views
-set model_file $views_dir/${design}_$tag.lib
-file mkdir $views_dir
-file delete -force $model_file
+set sdc_dir   $build_dir/timing_model/$mode
+file mkdir $views_dir $sdc_dir
+set model_files {}
+foreach check {setup hold} {
+  dict set model_files $check $views_dir/${design}_${mode}_${tag}_$check.lib
+  file delete -force [dict get $model_files $check]
+}
+
+# Where the corner needs no setup model, the model with the latest arrivals
+# is only the base of the hold model and stays beside the constraint copies
+if {"setup" ni $checks} {
+  dict set model_files setup $sdc_dir/${design}_${mode}_${tag}_latest.lib
+}
+set latest_file [dict get $model_files setup]
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -44,16 +63,21 @@ if {$parasitics eq "spef"} {
 # Constraints without drivers
 # ------------------------------------------------------------------------------
 
-# The model is written from a copy of the functional constraints without
+# The models are written from a copy of the mode's constraints without
 # set_driving_cell and set_load. write_timing_model would otherwise count the
 # clock port's driver into every arc and the 5 fF port loads into the port
 # arcs (clock to output up to 9.4 ps late at SS in run 14), and the chip top
 # adds its own drivers and loads again.
-set sdc_dir $build_dir/timing_model
-file mkdir $sdc_dir
+#
+# In shift the case analysis on test_scan_en is left out as well, so that the
+# shift models carry the scan enable's setup and hold at every scan flop and
+# clock gate, which the chip top times where the enable switches between
+# shift and capture. Every other arc of the mode stays as it is.
+set source_files [list constraints/${design}_$mode.sdc constraints/$design.sdc]
 set sdc_files {}
 set dropped 0
-foreach source_file $::env(FUNC_SDC) {
+set freed 0
+foreach source_file $source_files {
   set handle [open $source_file]
   set lines [split [read $handle] "\n"]
   close $handle
@@ -65,6 +89,8 @@ foreach source_file $::env(FUNC_SDC) {
     if {![info complete $command] || [regexp {(^|[^\\])(\\\\)*\\$} $line]} continue
     if {[regexp {^\s*(set_driving_cell|set_load)\M} $command]} {
       incr dropped
+    } elseif {$mode eq "shift" && [regexp {^\s*set_case_analysis\M.*\mtest_scan_en\M} $command]} {
+      incr freed
     } else {
       append kept $command
     }
@@ -78,13 +104,20 @@ foreach source_file $::env(FUNC_SDC) {
   close $handle
   lappend sdc_files $copy_file
 }
-puts "Constraints: set_driving_cell and set_load left out $dropped times from $::env(FUNC_SDC)"
+if {$mode eq "shift" && $freed != 1} {
+  fail "expected one set_case_analysis on test_scan_en in $source_files, found $freed"
+}
+puts "Constraints: set_driving_cell and set_load left out $dropped times from $source_files"
 
 # ------------------------------------------------------------------------------
 # Libraries, database and parasitics
 # ------------------------------------------------------------------------------
+
+# The run-time copies of the ECO pass the clock through every clock gate, as
+# sign-off times it. With the kit's views OpenSTA passes no edge through a
+# gate whose test enable the test modes hold at 1.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-set lib_files [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+set lib_files [expr {$corner eq "slow" ? $::env(ECO_SLOW_LIBS) : $::env(ECO_FAST_LIBS)}]
 foreach file [concat $lib_files $::env(MACRO_LIBS)] {
   read_liberty $file
 }
@@ -157,10 +190,128 @@ if {[string match "*set_load*" $written]} {
 }
 
 # ------------------------------------------------------------------------------
-# Model
+# Model with the latest arrivals
 # ------------------------------------------------------------------------------
-write_timing_model -library_name ${design}_$tag -cell_name $design $model_file
-if {![file exists $model_file]} {
-  fail "write_timing_model wrote no $model_file"
+
+# write_timing_model gives each output one clock-to-output arc, from the
+# latest arrival. Its setup and hold arcs of the inputs are the largest
+# requirement over the registers, which is safe for either check.
+set library [file rootname [file tail $latest_file]]
+write_timing_model -library_name $library -cell_name $design $latest_file
+if {![file exists $latest_file]} {
+  fail "write_timing_model wrote no $latest_file"
 }
-puts "Timing model: $model_file ($corner corner, $parasitics parasitics)"
+puts "Timing model: $latest_file ($mode mode, $corner corner, latest arrivals)"
+
+# ------------------------------------------------------------------------------
+# Earliest and latest arrival at each output
+# ------------------------------------------------------------------------------
+
+# Taken as write_timing_model takes them: without derates and without port
+# delays, so that only the clk edge launches, over every path at the port
+proc output_arrivals {} {
+  set found {}
+  foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+      foreach side {min max} {
+        set paths [$vertex path_iterator $transition $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          set time [sta::time_sta_ui [$path arrival]]
+          set key [list [get_full_name $port] $transition $side]
+          if {![dict exists $found $key]} {
+            dict set found $key $time
+          } else {
+            dict set found $key [tcl::mathfunc::$side $time [dict get $found $key]]
+          }
+        }
+        $paths finish
+      }
+    }
+  }
+  return $found
+}
+
+unset_timing_derate
+foreach port [all_inputs] {
+  unset_input_delay $port
+}
+sta::worst_slack_cmd min
+sta::worst_slack_cmd max
+set arrivals [output_arrivals]
+
+# ------------------------------------------------------------------------------
+# Model with the earliest arrivals
+# ------------------------------------------------------------------------------
+
+# The hold model is the same cell with every clock-to-output delay table moved
+# down by the output's latest less earliest arrival. Its load dependence,
+# transitions, checks and clock tree paths stay those of the written model,
+# so both models of a corner have the same arcs.
+set handle [open $latest_file]
+set lines [split [read $handle] "\n"]
+close $handle
+
+set hold_file [dict get $model_files hold]
+set hold_library [file rootname [file tail $hold_file]]
+set output ""
+set pin ""
+set arc_type ""
+set table ""
+set shifted 0
+set largest 0.0
+foreach line $lines {
+  if {[regexp {^\s*library\s*\(\s*(\S+?)\s*\)\s*\{} $line -> name]} {
+    if {$name ne $library} {
+      fail "$latest_file names library $name, not $library"
+    }
+    set line [string map [list $library $hold_library] $line]
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+    set arc_type ""
+  } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+    set arc_type ""
+    set table ""
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> arc_type]} {
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+  } elseif {$arc_type eq "rising_edge" && $table in {cell_rise cell_fall} &&
+            [regexp {^(\s*values\(")([^"]+)("\);\s*)$} $line -> head numbers tail]} {
+    set transition [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+    foreach side {min max} {
+      if {![dict exists $arrivals [list $pin $transition $side]]} {
+        fail "no $side $transition arrival at $pin for its clock-to-output arc"
+      }
+    }
+    set earliest [dict get $arrivals [list $pin $transition min]]
+    set latest   [dict get $arrivals [list $pin $transition max]]
+    set shift [expr {$latest - $earliest}]
+    if {$shift < 0} {
+      fail "earliest $transition arrival at $pin ($earliest ps) is after its latest ($latest ps)"
+    }
+    set values {}
+    foreach value [split $numbers ","] {
+      lappend values [format %.5f [expr {[string trim $value] - $shift}]]
+    }
+    set line "$head[join $values ,]$tail"
+    set largest [expr {max($largest, $shift)}]
+    incr shifted
+    set table ""
+  }
+  append output $line "\n"
+}
+if {!$shifted} {
+  fail "$latest_file holds no clock-to-output arc"
+}
+set handle [open $hold_file w]
+puts -nonewline $handle [string trimright $output "\n"]
+puts $handle ""
+close $handle
+puts "Timing model: $hold_file ($mode mode, $corner corner, earliest arrivals, $shifted tables\
+      moved down by up to [format %.2f $largest] ps)"
+
+foreach check $checks {
+  if {![file exists [dict get $model_files $check]]} {
+    fail "the $check model [dict get $model_files $check] is missing"
+  }
+}
