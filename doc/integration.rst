@@ -152,8 +152,8 @@ Mean arrival at the registers, SS          395.2 ps
 Mean arrival at the registers, FF          249.6 ps
 Spread at the port registers, SS and FF    34.7 ps and 23.0 ps
 Skew over all registers, SS                50.1 ps (369.9 to 420.0 ps)
-Clock tree path in the SS model            311.7 to 398.8 ps (minimum and maximum, both edges)
-Clock tree path in the FF model            202.3 to 251.4 ps (minimum and maximum, both edges)
+Clock tree path in the SS models           311.7 to 398.8 ps (minimum and maximum, both edges)
+Clock tree path in the FF models           202.3 to 251.4 ps (minimum and maximum, both edges)
 =========================================  ==================================================================
 
 The Liberty models carry the insertion delay as the minimum and maximum clock tree path of ``clk``, which a
@@ -267,63 +267,92 @@ run both tables hold zeros and must be written again.
 The views are written under ``build/chilaw_mtu`` by the make targets listed below. ``make signoff`` builds all
 of them from a clean checkout before it runs the sign-off command.
 
-=============================  ==========================================  =====================
-View                           File                                        Target
-=============================  ==========================================  =====================
-Layout                         ``final.gds``                               ``make gds``
-Abstract                       ``views/chilaw_mtu.lef``                    ``make final``
-Netlist                        ``views/chilaw_mtu.v``                      ``make final``
-Netlist with supplies          ``views/chilaw_mtu_power.v``                ``make final``
-Parasitics                     ``views/chilaw_mtu.spef``                   ``make final``
-Functional constraints         ``views/chilaw_mtu.sdc``                    ``make final``
-Timing model at SS             ``views/chilaw_mtu_ss.lib``                 ``make views``
-Timing model at FF             ``views/chilaw_mtu_ff.lib``                 ``make views``
-Pin order                      ``views/chilaw_mtu_pin_order.csv``          ``make views``
-Constraints of each mode       ``views/chilaw_mtu_func.sdc`` and so on     ``make views``
-Scan chain definitions         ``views/chilaw_mtu.scan_chains``            ``make views``
-=============================  ==========================================  =====================
+=============================  ================================================  =====================
+View                           File                                              Target
+=============================  ================================================  =====================
+Layout                         ``final.gds``                                     ``make gds``
+Abstract                       ``views/chilaw_mtu.lef``                          ``make final``
+Netlist                        ``views/chilaw_mtu.v``                            ``make final``
+Netlist with supplies          ``views/chilaw_mtu_power.v``                      ``make final``
+Parasitics                     ``views/chilaw_mtu.spef``                         ``make final``
+Timing models, nine            ``views/chilaw_mtu_MODE_CORNER_CHECK.lib``        ``make views``
+Constraints of each mode       ``views/chilaw_mtu_MODE.sdc``                     ``make views``
+Pin order                      ``views/chilaw_mtu_pin_order.csv``                ``make views``
+Scan chain definitions         ``views/chilaw_mtu.scan_chains``                  ``make views``
+=============================  ================================================  =====================
 
-``make views`` stops when any of these files is missing or empty. The bump feed points are kept in
-``signoff/chilaw_mtu_power.toml`` (section 3.2).
+``make views`` checks every file of the ``views`` folder in this table (``VIEW_FILES`` in the ``Makefile``,
+18 files) and stops when one is missing or empty. The bump feed points are kept in
+``signoff/chilaw_mtu_power.toml`` (section 3.2). The final stage also leaves ``views/chilaw_mtu.sdc`` in the
+folder, which is no view (section 8.3).
 
 8.2 Timing models
 -----------------
 
-``make views`` writes one Liberty model for each corner (library ``chilaw_mtu_ss`` or ``chilaw_mtu_ff``, cell
-``chilaw_mtu``, times in ps and capacitances in fF). Each corner is modelled in an OpenROAD session of its own,
-because with both corners loaded the fast model took the clock-to-output times of the slow corner.
+``make views`` writes one Liberty model of the cell ``chilaw_mtu`` (times in ps, capacitances in fF) for each
+mode and for each corner and check that the block is signed off for: setup at SS, and hold at SS and at FF. File
+and library carry the mode, the corner and the check in their names. The chip top must read the model of the
+check that it runs, as listed below.
 
-A model is written from the final database, the final SPEF and a copy of the functional constraints from which
-every ``set_driving_cell`` and ``set_load`` is left out. With them in place the model would count the clock
-port's driver into every arc and the 5 fF port loads into the port arcs, and the chip top adds its own drivers
-and loads again. The script reads the constraints back and stops if a driving cell or a port load survived. It also stops if the SPEF is missing, is older than the database, or leaves a driver with
-a load unannotated (``flow/timing_model.tcl``). The clock is propagated, and the budgets are set against the
-register nearest the mean arrival, so the arcs count from the ``clk`` pin and contain the tree.
+==============  ======  ====================================  ====================================  ====================================
+Check           Corner  ``func``                              ``shift``                             ``mbist``
+==============  ======  ====================================  ====================================  ====================================
+Setup           SS      ``chilaw_mtu_func_ss_setup.lib``      ``chilaw_mtu_shift_ss_setup.lib``     ``chilaw_mtu_mbist_ss_setup.lib``
+Hold            SS      ``chilaw_mtu_func_ss_hold.lib``       ``chilaw_mtu_shift_ss_hold.lib``      ``chilaw_mtu_mbist_ss_hold.lib``
+Hold            FF      ``chilaw_mtu_func_ff_hold.lib``       ``chilaw_mtu_shift_ff_hold.lib``      ``chilaw_mtu_mbist_ff_hold.lib``
+==============  ======  ====================================  ====================================  ====================================
 
-The models describe the ``func`` mode only (``test_mode`` and ``test_scan_en`` at 0). The ``shift`` and ``mbist``
-modes meet the same port budgets in the block's sign-off run, and a chip top that times them flat uses the
-netlist, the SPEF and the constraints of those modes. The worst arcs of the release models are listed below.
-They rest on the typical-only macro views and are estimates.
+Each mode and corner is modelled in an OpenROAD session of its own (``flow/timing_model.tcl``), because with
+both corners loaded the fast model took the clock-to-output times of the slow corner. A session reads the final
+database, the final SPEF and a copy of the mode's constraints from which every ``set_driving_cell`` and
+``set_load`` is left out. With them in place the model would count the clock port's driver into every arc and the
+5 fF port loads into the port arcs, and the chip top adds its own drivers and loads again. The script reads the
+constraints back and stops if a driving cell or a port load survived. It also stops if the SPEF is missing, is
+older than the database, or leaves a driver with a load unannotated. The libraries are the ECO stage's run-time
+copies, whose clock gates pass the clock without a condition. With the kit's views OpenSTA passes no edge through
+a gate whose test enable is held at 1, which would leave the registers behind the gates out of the ``shift`` and
+``mbist`` models. The clock is propagated, and the budgets are set against the register nearest the mean
+arrival, so the arcs count from the ``clk`` pin and contain the tree.
 
-=======================  ======  ====================================================================
-Interface                Model   Largest setup, largest hold, latest clock to output (ps)
-=======================  ======  ====================================================================
-``tm_*``                 SS      -167.3, 259.8, 492.7
-``tm_*``                 FF      -135.3, 184.5, 298.1
-``cls_*``                SS      -203.0, 245.0, 576.4
-``cls_*``                FF      -150.8, 177.7, 325.9
-``mtx_*`` and ``mrx_*``  SS      -1.2, 267.5, 604.9
-``mtx_*`` and ``mrx_*``  FF      -16.3, 178.4, 355.8
-``test_*``               SS      -138.9, 272.0, 610.3
-``test_*``               FF      -107.2, 189.3, 374.0
-=======================  ======  ====================================================================
+``write_timing_model`` gives each input one setup and one hold arc, each the largest requirement over the
+registers that the input reaches, so both are safe for their check. It gives each output one clock-to-output
+arc, from the latest arrival. The setup model is that model as written. The hold model is the same cell with the
+delay tables of every clock-to-output arc moved down by the output's latest less its earliest arrival, both
+taken in the same session as ``write_timing_model`` takes them, without derates and port delays. Its transition
+tables, input arcs and clock tree paths are those of the written model, so the two models of SS hold the same
+arcs. At FF the written model is only the base of the hold model and stays in ``build/chilaw_mtu/timing_model``.
+The clock-to-output arcs were moved down by up to 28.4 ps at SS and 16.1 ps at FF over the 1,068 outputs.
 
-The figures are taken over the 59 ports that ``make compare-model`` compares (every single-bit port of each
-interface and the lowest, middle and highest bit of each bus), from the models of run 17. Setup and hold count
-from the ``clk`` pin, so a negative setup lets data arrive after the edge. ``make compare-model`` found the
-models' setup, hold and latest clock to output equal to the block's own figures on these ports to 0.01 ps. The
-block's earliest clock to output lies 20.3 to 28.4 ps below the model's arc at SS and 11.1 to 15.2 ps below it at
-FF (section 9), so ``make compare-model`` fails on those 62 figures at each corner.
+The ``shift`` models are written with ``test_scan_en`` free instead of held at 1, so that they carry the setup and
+hold of the scan enable at every scan flop and clock gate that it reaches, which the chip top times where the
+enable switches between shift and capture. Each scan input reaches the first flop of its chain and each scan
+output comes from the last flop of its chain, and the arcs of the other ports are present in ``shift`` as well.
+Setup and hold arcs do not depend on the period, so the chip top applies the 10 ns of ``shift`` itself.
+
+The worst arcs of the ``func`` models are listed below over the 106 ports that ``make compare-model`` compares,
+in ps. Setup and the latest clock to output come from the setup model, hold and the earliest clock to output from
+the hold model of the corner. Setup and hold count from the ``clk`` pin, so a negative setup lets data arrive
+after the edge. The figures rest on the typical-only macro views and are estimates.
+
+=======================  ======  =============  ============  ==============  ================
+Interface                Corner  Largest setup  Largest hold  Latest output   Earliest output
+=======================  ======  =============  ============  ==============  ================
+``tm_*``                 SS      -167.2         259.8         492.7           465.4
+``tm_*``                 FF                     185.1                         284.4
+``cls_*``                SS      -203.0         245.0         576.4           421.2
+``cls_*``                FF                     177.7                         260.3
+``mtx_*`` and ``mrx_*``  SS      -1.2           267.5         604.9           441.5
+``mtx_*`` and ``mrx_*``  FF                     178.4                         272.5
+``test_*``               SS      -138.9         272.0         610.3           431.8
+``test_*``               FF                     189.3                         267.7
+=======================  ======  =============  ============  ==============  ================
+
+``make compare-model`` times the block (final database, SPEF, the same constraint copies and libraries) and each
+model in a wrapper, one session each, in every mode and corner. It compares every port of each interface, but only
+the lowest, middle and highest bit of a bus wider than 16 bits, without derates, and only the figures of the
+model's own check: setup and the latest clock to output for a setup model, hold and the earliest clock to output
+for a hold model. A figure missing on either side or more than 5 ps off fails. On the final layout of run 17 all
+nine models passed, each with every figure within 0.01 ps of the block's (run 17 timing models record).
 
 8.3 Constraints
 ---------------
@@ -341,10 +370,29 @@ Mode         Files, in order
 
 The shared file finds the register nearest the mean clock arrival with the procedure ``at_mean_arrival`` of the
 sign-off command's SDC helper, which it sources from ``/opt/signoff/sdc.tcl``. A tool without that helper cannot
-read these files. ``views/chilaw_mtu.sdc`` is the ``func`` set as the final session read it, written by
-``write_sdc`` with every budget resolved to its reference pin, so any SDC reader can take it. It also carries the
-flow's own fanout limit of 32 (``flow/common.tcl``), which is no requirement on the chip top. The drivers and loads
-in it stand for the chip top and give way to the real ones in a flat analysis.
+read these files, so ``make views`` writes each mode as one resolved file, ``views/chilaw_mtu_func.sdc``,
+``views/chilaw_mtu_shift.sdc`` and ``views/chilaw_mtu_mbist.sdc`` (``flow/mode_sdc.tcl``). Each is read on the final
+database and SPEF at SS with the libraries of the models and written by ``write_sdc``, with every budget resolved
+to its reference register, so any SDC reader can take it.
+
+The files serve different readers, as listed below.
+
+==================================================  ==============================================================
+File                                                Reader
+==================================================  ==============================================================
+``views/chilaw_mtu_MODE.sdc``                       A flat analysis of the block netlist with its SPEF, in the
+                                                    chip top's run or alone, one file for each mode
+``views/chilaw_mtu_MODE_CORNER_CHECK.lib``          The chip top with the block as a cell, which needs none of the
+                                                    block's constraints (section 8.2)
+``views/chilaw_mtu.sdc``                            None. It is the ``func`` set as the final stage read it before
+                                                    the extraction, with the flow's own fanout limit of 32
+                                                    (``flow/common.tcl``), and is kept as a record of that stage
+==================================================  ==============================================================
+
+In the resolved files the drivers and loads stand for the chip top and give way to the real ones in a flat
+analysis. The reference register is the one nearest the mean arrival at SS. At FF the ``func`` reference register
+is clocked 3.3 ps after the mean arrival of its registers (run 17 timing models record), so a flat analysis at FF
+with these files counts the budgets from that much later than sign-off does.
 
 8.4 Abstract, layout, netlists and parasitics
 ---------------------------------------------
@@ -382,17 +430,19 @@ input is the register's value.
 ==============
 
 Both SRAM macros, ``fakeram_256x64`` and ``fakeram7_64x256``, have a typical view only. Their timing is derated
-by 10% early and late in place of 5% (``constraints/chilaw_mtu.sdc``), and both timing models carry the same
+by 10% early and late in place of 5% (``constraints/chilaw_mtu.sdc``), and every timing model carries the same
 typical macro timing. Every figure that rests on them is an estimate. These include the session lookup and the
 paths through the BIST multiplexers, macro hold, the model arcs that reach a macro, the IR drop and the power.
 
-Each model has one clock-to-output arc for each output, written from the latest arrival. The block's earliest
-arrival at an output lies below it (run 17, section 8 of its record), so a chip-top hold check on a block output
-that reads the FF model is optimistic by up to that difference and must keep it as margin. The models' setup and
-hold arcs of the inputs equal the block's own figures without derates, and OpenSTA applies no derate to them.
+A hold model takes the transition tables of the latest path at each output. The earliest path ends in the same
+output buffer, whose input slew may differ slightly. The setup and hold arcs of the inputs equal the block's own
+figures without derates, and OpenSTA applies no derate to them.
 
-The timing models cover the ``func`` mode only, and the constraints of ``shift`` and ``mbist`` need the sign-off
-command's SDC helper (section 8.3).
+The ``shift`` models leave ``test_scan_en`` free, which no sign-off mode does, since every mode holds it. Its
+arcs in these models are the block's own timing from the pin, but the block's sign-off has not judged them.
+
+The resolved constraints of each mode are written at SS, and at FF their budgets count from a register clocked
+3.3 ps after the mean arrival (section 8.3).
 
 The GDS carries no macro layout, and the SPEF of both corners comes from one set of extraction rules.
 

@@ -136,3 +136,4 @@ The area is the placed standard-cell area without taps and macros. The records f
 * Run 15 (the release run of the clock-gated netlist): ``r15_release.rst``
 * Run 16 (the ECO stage by flavour swaps, on run 15's routed database): ``r16_eco_swaps.rst``
 * Run 17 (release 1.0: one ``make signoff`` of one commit from an empty build folder): ``r17_release.rst``
+* Run 17 timing models (one model for each check and mode, from run 17's final layout): ``r17_timing_models.rst``

@@ -75,8 +75,9 @@ in runs/r17_release.rst:
 - The margins are small: +4.2 ps of setup at SS, +2.0 ps of hold at FF, and 0.2 ps of slew at one scan input
   (`cls_data[403]`). The ECO's flavour round aims at 3 ps and 2 ps and repairs slew only above the limit.
 - Both SRAM macros have typical views only, so the paths through them, the IR drop and the power are estimates.
-- The timing models carry one clock-to-output arc per output, from the latest arrival: a chip-top hold check on
-  a block output that reads the FF model is optimistic by up to 15.2 ps (`make compare-model` fails on it).
+- The `shift` timing models carry the setup and hold of `test_scan_en`, which every sign-off mode holds, so
+  sign-off has not judged them. The resolved constraints of each mode are written at SS, and at FF their
+  budgets count from a register clocked 3.3 ps after the mean arrival (doc/integration.rst, section 8.3).
 - The clock tree spreads 50.1 ps over all registers at SS, against the plan's aim of about 30 ps.
 - One control mutant survives (runs/r14_gated_layout.rst).
 - Global placement does not repeat exactly at a fixed thread count, so a rebuild can differ slightly from run 17.
@@ -102,8 +103,9 @@ to faster ones, hold to slower ones along short paths, slew drivers to the faste
 every wire, so the extraction stays exact and no route follows. A second round, only if misses remain
 (`ECO_ROUNDS`, 2), repairs with buffers and sizes and routes the changed nets in sessions of their own
 (runs/r16_eco_swaps.rst). `make views` writes what chip integration receives into `build/chilaw_mtu/views`: the netlist with
-and without supply connections, the abstract LEF, the SPEF, Liberty timing models at SS and FF (each in a
-session of its own from constraints without `set_driving_cell` and `set_load`), the SDC of each mode with resolved budgets,
+and without supply connections, the abstract LEF, the SPEF, Liberty timing models of each mode for setup at SS and for hold
+at SS and FF (each mode and corner in a session of its own, from constraints without `set_driving_cell` and
+`set_load`), the SDC of each mode with resolved budgets,
 the pin order of each edge and the scan chain definitions, and it fails on any missing or empty view.
 `make signoff` builds every stage from a clean checkout to GDS and the views, runs the whole
 `signoff run signoff/chilaw_mtu.toml` and then the project's own checks, each against its row in
@@ -121,14 +123,14 @@ Each has a planted-fault test (`own-tests`). The sign-off command is not edited 
 SIGNOFF PASS counts as signed off. `make signoff` records its main figures in runs/signoff.csv (`--record`).
 `scripts/power_sources.tcl` writes the bump feed points that the IR-drop check reads
 (signoff/chilaw_mtu_power.toml, generated from the grid of the current floorplan and equal to that of run 15).
-Two reports read the results of a run: `make compare-model` times the ports of the final layout against its
-Liberty models at SS and FF and fails on a difference over 5 ps, and `make power-groups` sums sign-off's power
+Two reports read the results of a run: `make compare-model` times the ports of the final layout against each
+Liberty model, in its mode and corner and for its own check, and fails on a difference over 5 ps, and `make power-groups` sums sign-off's power
 of each instance into macros, clock tree, registers and logic and checks the sum against sign-off's total.
 Each has a planted-fault test (`test-compare-model`, `test-power-groups`). `make bench-test TEST=name` runs one bench
 test, also those outside the sign-off runs.
-On run 17's layout `make compare-model` fails, as on run 15's: setup, hold and the latest clock to output agree
-exactly, but the block's earliest clock to output lies 11.1 to 15.2 ps (FF) and 20.3 to 28.4 ps (SS) below the
-models' one arc per output, which is written from the latest arrival (a known limit in doc/integration.rst).
+On run 17's layout `make compare-model` passes for all nine models (runs/r17_timing_models.rst). The
+release 1.0 views held one model a corner, whose single clock-to-output arc was the latest arrival, and failed on
+the earliest clock to output by up to 28.4 ps (SS) and 15.2 ps (FF).
 `make power-groups` passes (runs/r17_release.rst, section 8). doc/bist.rst gives the BIST sequence for chip integration.
 
 ## Layout of the repository
