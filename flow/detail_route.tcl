@@ -11,11 +11,8 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-# Without a top layer the router builds its grid graphs over M8 and M9 too,
-# which carry only the power grid.
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter 64 \
   -save_guide_updates \
   -verbose 1

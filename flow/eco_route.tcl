@@ -48,7 +48,6 @@ if {[llength $free]} {
 if {[catch {
   detailed_route \
     -output_drc $::env(ECO_DRC) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter 64 \
     -verbose 1
 } message]} {
