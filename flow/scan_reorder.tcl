@@ -6,7 +6,13 @@
 # path between two flops of one leaf net needs no hold cell, while one that
 # crosses leaves needs one wherever the capturing flop is late. Each chain
 # keeps its flops and its ends, and within it the flops of one leaf net are
-# brought together, the groups in the order of their mean place on the chain.
+# brought together. Each group takes the place of its first flop on the chain,
+# and within the group the nearest flop follows.
+#
+# Groups ordered by their mean place instead put every group that spans both
+# halves of a band (east run and west run) near the turn of the chain: run 17
+# then had 265 links over 80 um (from 4), 138 mm of chain wire (from 88 mm)
+# and its worst slew, 319.8 ps at SS, at cls_data[403] SI behind a 93 um link.
 
 # The flops of a chain in shift order, from the net at the scan input
 proc scan_chain_flops {head_net} {
@@ -39,10 +45,29 @@ proc clock_leaf {inst} {
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
 
+# Flop to flop distance along a chain (um)
+proc scan_chain_wire {order} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set total 0
+  set longest 0
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    lassign [$from getLocation] from_x from_y
+    lassign [$to getLocation] to_x to_y
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    incr total $length
+    set longest [expr {max($longest, $length)}]
+  }
+  return [list [expr {double($total) / $dbu}] [expr {double($longest) / $dbu}]]
+}
+
 proc reorder_scan_chains {chains not_last} {
   set block [ord::get_db_block]
   set crossings_before 0
   set crossings_after  0
+  set wire_before 0.0
+  set wire_after  0.0
+  set longest_before 0.0
+  set longest_after  0.0
   for {set chain 0} {$chain < $chains} {incr chain} {
     # Head: the net that feeds the chain's first scan input, behind the port buffer
     set port [[$block findBTerm "test_scan_in\[$chain\]"] getNet]
@@ -68,8 +93,9 @@ proc reorder_scan_chains {chains not_last} {
       fail "scan chain $chain ends on [llength $tail_loads] port buffers"
     }
 
-    # Leaf groups, ordered by the mean place of their flops on the chain
+    # Leaf groups, each at the place of its first flop on the chain
     set groups [dict create]
+    set first [dict create]
     set position 0
     set previous ""
     foreach inst $order {
@@ -78,23 +104,50 @@ proc reorder_scan_chains {chains not_last} {
         incr crossings_before
       }
       set previous $leaf
-      dict lappend groups $leaf [list $position $inst]
+      if {![dict exists $groups $leaf]} {
+        dict set first $leaf $position
+      }
+      dict lappend groups $leaf $inst
       incr position
     }
     set keyed {}
     dict for {leaf members} $groups {
-      set sum 0
-      foreach member $members {
-        set sum [expr {$sum + [lindex $member 0]}]
-      }
-      lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+      lappend keyed [list [dict get $first $leaf] $members]
     }
+
+    # Within a group, the flop nearest the end of the chain so far comes next
     set new_order {}
-    foreach entry [lsort -real -index 0 $keyed] {
-      foreach member [lindex $entry 1] {
-        lappend new_order [lindex $member 1]
+    foreach entry [lsort -integer -index 0 $keyed] {
+      set members [lindex $entry 1]
+      if {![llength $new_order]} {
+        set members [lassign $members inst]
+        lappend new_order $inst
+      }
+      while {[llength $members]} {
+        lassign [[lindex $new_order end] getLocation] x y
+        set nearest 0
+        set best ""
+        set index 0
+        foreach inst $members {
+          lassign [$inst getLocation] member_x member_y
+          set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $index
+          }
+          incr index
+        }
+        lappend new_order [lindex $members $nearest]
+        set members [lreplace $members $nearest $nearest]
       }
     }
+    lassign [scan_chain_wire $order] wire longest
+    set wire_before [expr {$wire_before + $wire}]
+    set longest_before [expr {max($longest_before, $longest)}]
+    lassign [scan_chain_wire $new_order] wire longest
+    set wire_after [expr {$wire_after + $wire}]
+    set longest_after [expr {max($longest_after, $longest)}]
+
     set last [lindex $new_order end]
     if {[string match $not_last [$last getName]]} {
       set new_order [lreplace $new_order end-1 end $last [lindex $new_order end-1]]
@@ -122,4 +175,6 @@ proc reorder_scan_chains {chains not_last} {
     }
   }
   puts "Scan chains reordered by clock leaf: $crossings_before leaf crossings before, $crossings_after after"
+  puts [format "Scan chain wire between flops: %.0f um before, %.0f um after; longest link %.1f um before, %.1f um after" \
+    $wire_before $wire_after $longest_before $longest_after]
 }
