@@ -47,25 +47,30 @@ proc mode_figures {odb spef} {
       fail "mode report of $mode: $message"
     }
     foreach line [split $text \n] {
-      if {[regexp {^ECO MODE\s+(\S+)\s+(\S+)\s+setup\s+(\S+)\s+hold\s+(\S+)\s+slew_over\s+(\d+)\s+worst_slew\s+(\S+)} \
-             $line -> mode corner setup hold slews worst_slew]} {
-        dict set figures $mode $corner [list $setup $hold $slews $worst_slew]
+      if {[regexp {^ECO MODE\s+(\S+)\s+(\S+)\s+setup\s+(\S+)\s+hold\s+(\S+)\s+slew_over\s+(\d+)\s+worst_slew\s+(\S+)\s+at\s+(\S+)\s+\(limit\s+(\S+)\)} \
+             $line -> mode corner setup hold slews worst_slew pin limit]} {
+        dict set figures $mode $corner [list $setup $hold $slews $worst_slew $limit $pin]
       }
     }
   }
   if {[dict size $figures] != 3} {
     fail "mode report: figures of [dict size $figures] modes"
   }
+  dict for {mode corners} $figures {
+    if {[dict size $corners] != 3} {
+      fail "mode report of $mode: figures of [dict size $corners] corners"
+    }
+  }
   return $figures
 }
 
 proc print_figures {title figures} {
   puts $title
-  puts [format "  %-6s %-3s %9s %9s %9s %10s" mode corner setup_ps hold_ps slew_over worst_slew]
+  puts [format "  %-6s %-3s %9s %9s %9s %10s %6s  %s" mode corner setup_ps hold_ps slew_over worst_slew limit pin]
   dict for {mode corners} $figures {
     dict for {corner values} $corners {
-      lassign $values setup hold slews worst_slew
-      puts [format "  %-6s %-3s %9.1f %9.1f %9d %10.1f" $mode $corner $setup $hold $slews $worst_slew]
+      lassign $values setup hold slews worst_slew limit pin
+      puts [format "  %-6s %-3s %9.1f %9.1f %9d %10.1f %6.1f  %s" $mode $corner $setup $hold $slews $worst_slew $limit $pin]
     }
   }
 }

@@ -39,20 +39,26 @@ foreach corner {SS TT FF} {
 # Figures
 # ------------------------------------------------------------------------------
 
-# A violator line of report_check_types reads: pin, limit, slew, slack
-proc slew_violators {corner} {
+# A line of report_check_types reads: pin, limit, slew, slack. The pins over
+# the limit are counted, and the pin with the least slack of all gives the
+# worst slew, so that a pin just under the limit shows too.
+proc slew_figures {corner} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -scenes $corner -max_count 1000000 -no_line_splits -digits 1
   set text [sta::redirect_string_end]
   set count 0
-  set worst 0.0
   foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line]} {
       incr count
-      set worst [expr {max($worst, $slew)}]
     }
   }
-  return [list $count $worst]
+  sta::redirect_string_begin
+  report_check_types -max_slew -scenes $corner -max_count 1 -no_line_splits -digits 1
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $text -> pin limit slew slack]} {
+    fail "slew report of $corner has no pin line"
+  }
+  return [list $count $slew $pin $limit]
 }
 
 set report [open $report_dir/eco_$mode.txt w]
@@ -60,9 +66,9 @@ foreach corner {SS TT FF} {
   set scene [sta::find_scene $corner]
   set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-  lassign [slew_violators $corner] slews worst_slew
-  set line [format "ECO MODE %-6s %-3s setup %8.1f hold %8.1f slew_over %5d worst_slew %6.1f" \
-    $mode $corner $setup $hold $slews $worst_slew]
+  lassign [slew_figures $corner] slews worst_slew worst_pin limit
+  set line [format "ECO MODE %-6s %-3s setup %8.1f hold %8.1f slew_over %5d worst_slew %6.1f at %s (limit %.1f)" \
+    $mode $corner $setup $hold $slews $worst_slew $worst_pin $limit]
   puts $line
   puts $report $line
 }
