@@ -152,7 +152,11 @@ proc end_hold_slack {pin} {
 
 # Hold by swapping cells of a short path to the slowest flavour (R), the
 # launching register first, each swap kept only when the setup slack through
-# the cell stays above the setup margin and the endpoint's hold gains
+# the cell stays above the setup margin and the endpoint's hold gains.
+# A path whose cells are all tried is left out of later passes by its
+# endpoint and startpoint, not by its endpoint alone: once its register was
+# swapped, u_session_ram_4.u_macro/ce_in in run 17 was held at 0.7 ps by a
+# second path (from its BIST register), which the later passes never tried.
 proc repair_hold_vt {margin} {
   set setup_floor [worst_slack -max]
   set swaps 0
@@ -168,7 +172,8 @@ proc repair_hold_vt {margin} {
     foreach path_end $path_ends {
       set end_pin [get_property $path_end endpoint]
       set end_name [get_full_name $end_pin]
-      if {[dict exists $skipped $end_name]} continue
+      set key [list $end_name [get_full_name [get_property $path_end startpoint]]]
+      if {[dict exists $skipped $key]} continue
       set candidates {}
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
@@ -179,12 +184,12 @@ proc repair_hold_vt {margin} {
         if {[flavour_of $master] ni {L SL} || [string match ICG* $master]} continue
         lappend candidates [list $cell $pin]
       }
-      lappend paths [list $end_pin $end_name $candidates]
+      lappend paths [list $end_pin $key $candidates]
     }
     unset path_ends
     set progress 0
     foreach path $paths {
-      lassign $path end_pin end_name candidates
+      lassign $path end_pin key candidates
       set fixed 0
       foreach candidate $candidates {
         lassign $candidate cell out_pin
@@ -259,7 +264,7 @@ proc repair_hold_vt {margin} {
         }
       }
       if {!$fixed && [end_hold_slack $end_pin] < $margin} {
-        dict set skipped $end_name 1
+        dict set skipped $key 1
       }
     }
     puts [format "Hold swaps, pass %d: %d cells swapped, %d tried and undone, worst hold %.1f ps" \
