@@ -143,7 +143,7 @@ export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_VT_SETUP_MARGIN ECO_VT_HOLD_MARGIN
 STAMP_eco := ECO_HOLD=$(ECO_HOLD) ECO_ROUNDS=$(ECO_ROUNDS) ROUTE_THREADS=$(ROUTE_THREADS) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
-  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) -- flow/eco.tcl flow/extract.tcl \
+  -- flow/eco.tcl flow/extract.tcl \
   flow/eco_modes.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_finish.tcl $(STAGE_SCRIPTS)
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(STAMP_DIR)/eco.sha $(ECO_SLOW_LIBS) $(ECO_TYPICAL_LIBS) \
                       $(ECO_FAST_LIBS)

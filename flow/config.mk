@@ -99,10 +99,10 @@ export HOLD_SLACK_MARGIN := 5
 # The ECO's setup and hold margins are set in the Makefile, beside the ECO
 # stage's stamp
 
-# Slew and capacitance repair margins, in percent of the limits: on estimated
-# wires after the tree and at global route, and on extracted wires in the ECO
+# Slew and capacitance repair margin, in percent of the limits, after the tree,
+# at global route and in the ECO. Extraction raised the slew of a long scan
+# link from 237 ps on the global route estimate to 320 ps (run 17).
 export DESIGN_SLEW_MARGIN := 20
-export ECO_SLEW_MARGIN    := 5
 
 # Row fill: decap where it fits, plain fill in the rest. Each gap takes fill of
 # its neighbours' threshold voltage, so every flavour is listed (DPL-0050).

@@ -349,61 +349,92 @@ proc repair_setup_vt {margin} {
   return $swaps
 }
 
-# Slew by swapping the driver of each pin over the limit to the fastest
-# flavour (SL), kept only when the pin's slew gains and hold holds
-proc slew_violators {} {
+# Slew by swapping drivers to the fastest flavour (SL). Every data pin over
+# the earlier stages' target (DESIGN_SLEW_MARGIN below its limit) is taken,
+# so that the round keeps their margin where a swap can reach it. A swap is
+# kept only when the pin's slew falls and the worst hold stays at the hold
+# margin or where it was. Clock nets are left to the tree's own repair.
+proc slew_pins {margin} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators -max_count 1000000 -no_line_splits -digits 1
+  report_check_types -max_slew -max_count 100000 -no_line_splits -digits 1
   set text [sta::redirect_string_end]
-  set pins {}
+  set pins [dict create]
+  set lines 0
   foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
-      dict set pins $pin $slack
+    if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit slew slack]} continue
+    incr lines
+    if {$slew > $limit * (1.0 - $margin / 100.0)} {
+      dict set pins $pin [list $limit $slew]
     }
+  }
+  if {!$lines} {
+    fail "slew report has no pin line"
   }
   return $pins
 }
 
-# The violators' names are read from a report, so each is found among the
-# pins of the design by its full name, not by a pattern
-proc repair_slew_vt {} {
-  set swaps 0
-  set violators [slew_violators]
-  if {![dict size $violators]} {
-    puts "Slew swaps: no pin over the limit"
+proc count_over {pins fraction} {
+  set count 0
+  dict for {name values} $pins {
+    lassign $values limit slew
+    if {$slew > $fraction * $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The pins' names are read from a report, so each is found among the pins of
+# the design by its full name, not by a pattern
+proc repair_slew_vt {margin} {
+  set pins [slew_pins $margin]
+  set target [expr {1.0 - $margin / 100.0}]
+  puts [format "Slew swaps: %d pins over %.0f%% of their limit, %d over it" \
+    [dict size $pins] [expr {100 * $target}] [count_over $pins 1.0]]
+  if {![dict size $pins]} {
     return 0
   }
   set by_name [dict create]
   foreach pin [get_pins -hierarchical *] {
     set name [get_full_name $pin]
-    if {[dict exists $violators $name]} {
+    if {[dict exists $pins $name]} {
       dict set by_name $name $pin
     }
   }
-  dict for {name slack} $violators {
+  set swaps 0
+  set tried [dict create]
+  dict for {name values} $pins {
     if {![dict exists $by_name $name]} {
-      puts "Slew swaps: pin $name not found"
-      continue
+      fail "slew swaps: pin $name not found"
     }
     set pin [dict get $by_name $name]
     set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} continue
+    if {![llength $net] || [sta::is_clock $pin]} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set cell [get_cells -quiet -of_objects $driver]
       if {[llength $cell] != 1} continue
       set master [inst_master $cell]
       if {[flavour_of $master] ni {L R} || [string match ICG* $master]} continue
+      if {[dict exists $tried [get_full_name $cell]]} continue
+      dict set tried [get_full_name $cell] 1
+      set slew_before [get_property $pin slew_max]
       set hold_before [worst_slack -min]
       swap_flavour $cell SL
-      set after [slew_violators]
-      if {([dict exists $after $name] && [dict get $after $name] <= $slack) || [worst_slack -min] < min($hold_before, 0)} {
+      if {[get_property $pin slew_max] >= $slew_before || \
+          [worst_slack -min] < min($hold_before, $::env(ECO_VT_HOLD_MARGIN))} {
         replace_cell $cell $master
         continue
       }
       incr swaps
     }
   }
-  puts "Slew swaps: $swaps drivers to SL, [dict size [slew_violators]] pins over the limit left"
+  set left [slew_pins $margin]
+  puts [format "Slew swaps: %d of %d drivers to SL; %d pins left over %.0f%% of their limit, %d over it" \
+    $swaps [dict size $tried] [dict size $left] [expr {100 * $target}] [count_over $left 1.0]]
+  dict for {name values} $left {
+    lassign $values limit slew
+    puts [format "Slew left: %.1f ps (limit %.1f ps) at %s" $slew $limit $name]
+  }
   return $swaps
 }
 
@@ -439,7 +470,7 @@ if {$kind eq "vt"} {
   puts [format "Round %d after hold swaps: worst hold %.1f ps" $round [worst_slack -min]]
   set pins [get_ports {test_mode test_scan_en}]
   unset_case_analysis $pins
-  repair_slew_vt
+  repair_slew_vt $::env(DESIGN_SLEW_MARGIN)
   set_case_analysis 0 $pins
   foreach mode $misses {
     if {$mode eq "func"} continue
@@ -457,7 +488,7 @@ if {$kind eq "vt"} {
   }
 } else {
   # Slew, capacitance and fanout
-  repair_design_with_test_pins $::env(ECO_SLEW_MARGIN)
+  repair_design_with_test_pins $::env(DESIGN_SLEW_MARGIN)
 
   # Setup. Removing a buffer merges two nets, and the incremental global route
   # then looks for a segment at the pin of the removed buffer in guides that
