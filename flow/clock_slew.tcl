@@ -233,10 +233,42 @@ proc clock_register_arrivals {net} {
   return $arrivals
 }
 
+# Registers that capture a traffic manager input from its port buffer
+proc port_capture_registers {pattern} {
+  set registers [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match $pattern [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        set inst [$load getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+          dict set registers [$inst getName] 1
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# The traffic manager inputs are held between hold at FF and setup at SS,
+# and their budgets count from the mean arrival at the registers, which the
+# check takes early while it takes the capturing register late, without any
+# reconvergence credit. In run 17 that cost 31.0 ps at FF (2.1 ps of it true
+# skew, the rest derate and early and late slews on the shared trunk), and
+# each input took three or four hold buffers. Their branches therefore keep
+# the arrival that the tree gives them and get no balance buffer.
 proc balance_clock_leaves {rounds threshold} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set index 0
+  set early_registers [port_capture_registers tm_*]
+  if {![dict size $early_registers]} {
+    fail "no register captures a traffic manager input from its port buffer"
+  }
+  puts "Clock balance: [dict size $early_registers] traffic manager input registers keep the tree's arrival"
+  set kept 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set means {}
@@ -245,14 +277,24 @@ proc balance_clock_leaves {rounds threshold} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
       set arrivals {}
+      set early 0
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set output [[$iterm getInst] getFirstOutput]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
         if {[[$output getNet] getSigType] ne "CLOCK"} continue
         lappend arrivals {*}[clock_register_arrivals [$output getNet]]
+        foreach sink [[$output getNet] getITerms] {
+          if {[dict exists $early_registers [[$sink getInst] getName]]} {
+            set early 1
+          }
+        }
       }
       if {![llength $arrivals]} continue
+      if {$early} {
+        incr kept
+        continue
+      }
       set sum 0.0
       foreach arrival $arrivals {
         set sum [expr {$sum + $arrival}]
@@ -278,7 +320,9 @@ proc balance_clock_leaves {rounds threshold} {
       $buffer setPlacementStatus PLACED
       incr added
     }
-    puts [format "Clock balance round %d: %d nets, target %.1f ps, %d buffers" $round [llength $means] $target $added]
+    puts [format "Clock balance round %d: %d nets, target %.1f ps, %d buffers, %d nets with traffic manager input registers left as built" \
+      $round [llength $means] $target $added $kept]
+    set kept 0
     if {!$added} {
       break
     }
