@@ -333,7 +333,7 @@ test-flow-guards: $(BUILD_DIR)/scan.odb $(BUILD_DIR)/pdn.odb
 	  echo "PASS $$guard: $$(grep -m1 "$$cause" $(LOG_DIR)/guard_$$guard.log)"; \
 	done
 
-tests: test-check-floorplan test-flow-guards
+tests: test-check-floorplan test-flow-guards test-compare-builds
 
 early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/placed.odb
@@ -470,7 +470,7 @@ compare-builds: stage-checksums
 	scripts/compare_builds.sh $(STAGE_CHECKSUMS) $(OTHER_CHECKSUMS)
 
 # The comparison must fail on a copy whose detailed placement differs
-test-compare-builds: stage-checksums
+test-compare-builds: $(BUILD_DIR)/placed.odb stage-checksums
 	@mkdir -p $(BUILD_DIR)/tests
 	sed 's/^\(placed.odb  *\)[0-9a-f]\{8\}/\100000000/' $(STAGE_CHECKSUMS) > $(BUILD_DIR)/tests/stage_checksums_moved.txt
 	@if scripts/compare_builds.sh $(STAGE_CHECKSUMS) $(BUILD_DIR)/tests/stage_checksums_moved.txt \
