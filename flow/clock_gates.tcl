@@ -135,14 +135,20 @@ proc hang_clock_gates {} {
     foreach iterm $group {
       set old [$iterm getNet]
       $iterm connect $net
-      lappend emptied $old
+      lappend emptied [$old getName]
     }
   }
+
+  # Nets go by name, never by handle. A handle spells the object's address,
+  # and the order of removal decides which ids the next new nets take, so
+  # sorted handles gave two builds two different clock trees.
   set removed 0
-  set nets [lsort -unique $emptied]
-  while {[llength $nets]} {
+  set names [lsort -unique $emptied]
+  while {[llength $names]} {
     set next {}
-    foreach net $nets {
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
       if {[llength [$net getBTerms]]} continue
       set driver ""
       set loads 0
@@ -159,10 +165,10 @@ proc hang_clock_gates {} {
       odb::dbNet_destroy $net
       incr removed
       if {$above ne "NULL"} {
-        lappend next $above
+        lappend next [$above getName]
       }
     }
-    set nets [lsort -unique $next]
+    set names [lsort -unique $next]
   }
   return $removed
 }
