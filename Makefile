@@ -106,7 +106,8 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb $(STAMP_DIR)/grt.sha
 # the C library's allocator the freed memory of one batch stayed with the
 # process: run 17 peaked at 47.6 GB on a 48 GB machine. jemalloc (Debian
 # package libjemalloc2) hands it back between batches. It is loaded for the
-# route and the ECO, whose rounds route too.
+# route stage only: an ECO repair session under it stopped on a segmentation
+# fault inside the timer's path search (run 18).
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_ALLOCATOR = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC),$(error $(JEMALLOC) is missing: install libjemalloc2))
 
@@ -149,14 +150,14 @@ ECO_HOLD_MARGIN  := 8
 ECO_VT_SETUP_MARGIN := 3
 ECO_VT_HOLD_MARGIN  := 2
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_VT_SETUP_MARGIN ECO_VT_HOLD_MARGIN
-STAMP_eco := ECO_HOLD=$(ECO_HOLD) ECO_ROUNDS=$(ECO_ROUNDS) ROUTE_THREADS=$(ROUTE_THREADS) ALLOCATOR=jemalloc \
+STAMP_eco := ECO_HOLD=$(ECO_HOLD) ECO_ROUNDS=$(ECO_ROUNDS) ROUTE_THREADS=$(ROUTE_THREADS) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
   -- flow/eco.tcl flow/extract.tcl \
   flow/eco_modes.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_finish.tcl $(STAGE_SCRIPTS)
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(STAMP_DIR)/eco.sha $(ECO_SLOW_LIBS) $(ECO_TYPICAL_LIBS) \
                       $(ECO_FAST_LIBS)
-	$(ROUTE_ALLOCATOR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/11_eco.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/11_eco.log
 
 final: $(BUILD_DIR)/final.odb
 STAMP_final := THREADS=$(THREADS) -- flow/finish.tcl flow/report_place.tcl $(STAGE_SCRIPTS)
