@@ -52,6 +52,14 @@ set kind $::env(ECO_REPAIR_KIND)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 estimate_parasitics -placement
 global_route -start_incremental
+
+# The extraction is read before the constraints as well, so that the port
+# budgets count from the register nearest the mean arrival on the routed
+# wires, as in the mode reports and sign-off. Read on the placement estimate,
+# the constraints took another register, 2.2 ps earlier at FF in the build of
+# commit 5925c6f, and the hold passes started from -12.5 ps where the mode
+# reports read -10.3 ps.
+read_parasitics $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
