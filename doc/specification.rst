@@ -285,8 +285,9 @@ Stitch       After global placement       The flops are cut into 16 bands of equ
                                           band and back west along the upper half, so that both ends lie near
                                           its ports on the west edge.
 Reorder      After the clock tree,        Each chain keeps its flops and its ends. The flops of one clock leaf
-             before hold repair           net are brought together within it, in the order of their mean place
-                                          on the chain, because a shift path within one leaf needs no hold cell.
+             before hold repair           net are brought together within it, because a shift path within one
+                                          leaf needs no hold cell. Each group takes the place of its first flop
+                                          on the chain, and within a group the nearest flop comes next.
 ===========  ===========================  =======================================================================
 
 The stitch stops the flow if the chain lengths differ by more than 10%. No chain ends on the first stage of the
@@ -497,7 +498,8 @@ Slew splits    A net that drives buffers or clones and whose slowest load sees m
                built.
 Leaf balance   A net one level above the leaf buffers and clones whose registers' mean arrival lies more than
                13 ps ahead of the 98th percentile of those means gets a ``BUFx12f`` at its head, in up to three
-               rounds.
+               rounds. Nets that clock a register of a ``tm_*`` input are left as built, because the hold check
+               of those inputs takes the register's clock late against the reference pin's early.
 =============  =================================================================================================
 
 The clones are kept off the clock while the tree is built, because the tree builder took clock gates for the sinks

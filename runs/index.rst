@@ -113,6 +113,26 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
 17   249d482     release run      24              +4.2     0        +2.0    n/a       0      n/a        n/a
                  (same layout,
                  --release)
+18   e92ba9c     detailed         24              +4.3     0        +4.6    n/a       n/a    95,307     15,918
+                 placement (two
+                 builds, differ)
+18   a8ebdd5     clock tree       24              n/a      n/a      n/a     n/a       n/a    n/a        n/a
+                 (two builds,
+                 differ)
+18   5925c6f     clock tree       24              -1.0     -1.6     +3.8    n/a       n/a    108,228    17,588
+                 (two builds,
+                 equal)
+18   5925c6f     global route     24              -3.0     -9.5     -0.2    0         n/a    109,341    17,906
+                 (two builds,
+                 equal)
+18   5925c6f     detailed route   24              +3.2     0        -10.3   n/a       0      n/a        n/a
+                 (two builds,
+                 equal;
+                 extracted)
+18   68ca32d     ECO round 1      24              +3.2     0        -4.6    n/a       0      n/a        n/a
+                 (flavour
+                 swaps, on
+                 build C)
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.
@@ -137,3 +157,5 @@ The area is the placed standard-cell area without taps and macros. The records f
 * Run 16 (the ECO stage by flavour swaps, on run 15's routed database): ``r16_eco_swaps.rst``
 * Run 17 (release 1.0: one ``make signoff`` of one commit from an empty build folder): ``r17_release.rst``
 * Run 17 timing models (one model for each check and mode, from run 17's final layout): ``r17_timing_models.rst``
+* Run 18 (exact rebuild, routing memory and the margins of release 1.0; two builds of one commit through
+  detailed routing): ``r18_rebuild.rst``

@@ -26,7 +26,9 @@ signoff/chilaw_mtu.toml -j 10 --record`) ended in SIGNOFF PASS with 27 checks pa
 commit 249d482 (e93bfc1 and the run's runs/signoff.csv), then ended in SIGNOFF PASS with 29 checks passed, the
 lock and record checks among them: this is release 1.0. The
 margins are small (runs/r17_release.rst, section 9). The views for chip integration (doc/integration.rst) were
-built from this final layout.
+built from this final layout. Run 18 (runs/r18_rebuild.rst) found why two builds of one commit differed and made
+two builds from empty folders identical from synthesis through detailed routing, and through the GDS with the
+same ECO round on each. That layout leaves 4.6 ps of hold at FF on one scan input leg, so release 1.1 is open.
 
 ## Targets and results
 
@@ -69,25 +71,43 @@ within the ceiling.
 
 Closed: every limit and goal of the sign-off configuration, in one `make signoff` of one commit from an empty
 build folder (run 17), with the project's own checks and their planted-fault tests, and release 1.0 (`signoff
-run --release`, SIGNOFF PASS). Open, each with its figure
-in runs/r17_release.rst:
+run --release`, SIGNOFF PASS). Since then (run 18, runs/r18_rebuild.rst):
 
-- The margins are small: +4.2 ps of setup at SS, +2.0 ps of hold at FF, and 0.2 ps of slew at one scan input
-  (`cls_data[403]`). The ECO's flavour round aims at 3 ps and 2 ps and repairs slew only above the limit.
+- Two builds of one commit from empty folders write identical databases at every stage from synthesis through
+  detailed routing, and the same ECO round and final stage on each gave one GDS, which they did not before: cells are mirrored in order of name, and clock gate hanging
+  removes buffers in order of net name, where both went by addresses in memory. Global placement repeats
+  exactly at 8 threads. `make stage-checksums` and `make compare-builds` show it.
+- The route stage runs under jemalloc: 35 to 41 min of routing and a peak of 40.7 to 43.4 GB, where run 17 took
+  64 min and 47.6 GB.
+- Nine timing models, one for each mode and check, pass `make compare-model` on run 17's layout within 0.01 ps
+  (runs/r17_timing_models.rst).
+- The scan reorder no longer makes long links, the ECO's table and slew repair keep the 20% margin, its hold
+  passes no longer drop an endpoint after one path, and clock balance leaves the `tm_*` registers' branches as
+  built. The first build with these changes met setup at SS before the ECO (+3.2 ps, against -21.0 ps in run 17).
+
+Open, each with its figure in runs/r18_rebuild.rst or runs/r17_release.rst:
+
+- Release 1.1 is not built. The first builds of the new scripts from empty folders stopped in the ECO stage (a
+  fault under jemalloc, since removed from that stage). Rerun on their routed databases, its flavour round left
+  one scan input leg at -4.6 ps of hold at FF, which needs a buffer (runs/r18_rebuild.rst, section 6).
+- Detailed routing peaks at 43 GB, above the aim of about 40 GB: the router keeps a whole batch of clip workers
+  live, and neither its clip size nor its batch size can be set from its command.
+- Release 1.0 margins are small: +4.2 ps of setup at SS, +2.0 ps of hold at FF, and 0.2 ps of slew at one scan
+  input (`cls_data[403]`).
 - Both SRAM macros have typical views only, so the paths through them, the IR drop and the power are estimates.
 - The `shift` timing models carry the setup and hold of `test_scan_en`, which every sign-off mode holds, so
   sign-off has not judged them. The resolved constraints of each mode are written at SS, and at FF their
   budgets count from a register clocked 3.3 ps after the mean arrival (doc/integration.rst, section 8.3).
-- The clock tree spreads 50.1 ps over all registers at SS, against the plan's aim of about 30 ps.
+- The clock tree spreads 50.1 ps over all registers at SS in release 1.0, against the plan's aim of about 30 ps.
 - One control mutant survives (runs/r14_gated_layout.rst).
-- Global placement does not repeat exactly at a fixed thread count, so a rebuild can differ slightly from run 17.
 - The ECO's second round (buffers and a detailed route), not needed in run 17, can stop on `DRT-1231` at pins of
-  kept nets; detailed routing peaks at 47.6 GB on this 48 GB machine.
+  kept nets.
 
 ## Running
 
 The project needs the machine's tools on PATH: `signoff`, `yosys` (with `read_slang`), `openroad`,
-`verilator`, `iverilog`, `klayout`, and the ORFS ASAP7 platform in `$FLOW_HOME`. The test command is
+`verilator`, `iverilog`, `klayout`, and the ORFS ASAP7 platform in `$FLOW_HOME`. The route and ECO stages load
+jemalloc (Debian package libjemalloc2) and stop if it is missing. The test command is
 
     make -j2 ci
 
@@ -99,7 +119,8 @@ The flow stages are make targets, each with its own database under `build/chilaw
 content of its scripts or its settings changes, not their dates: each depends on a stamp of their SHA-256
 (`scripts/content_stamp.sh`). The ECO stage extracts the routed layout with the sign-off rules and times every
 mode at SS, TT and FF, each in a session of its own. Its first round swaps threshold voltage flavours only (setup
-to faster ones, hold to slower ones along short paths, slew drivers to the fastest), which moves no cell and keeps
+to faster ones, hold to slower ones along short paths, and the driver of every pin over 80% of the slew limit
+to the fastest), which moves no cell and keeps
 every wire, so the extraction stays exact and no route follows. A second round, only if misses remain
 (`ECO_ROUNDS`, 2), repairs with buffers and sizes and routes the changed nets in sessions of their own
 (runs/r16_eco_swaps.rst). `make views` writes what chip integration receives into `build/chilaw_mtu/views`: the netlist with
@@ -132,6 +153,9 @@ On run 17's layout `make compare-model` passes for all nine models (runs/r17_tim
 release 1.0 views held one model a corner, whose single clock-to-output arc was the latest arrival, and failed on
 the earliest clock to output by up to 28.4 ps (SS) and 15.2 ps (FF).
 `make power-groups` passes (runs/r17_release.rst, section 8). doc/bist.rst gives the BIST sequence for chip integration.
+`make stage-checksums` writes the SHA-256 of every stage database of a build (the GDS without its time stamps),
+and `make compare-builds OTHER_CHECKSUMS=file` compares them stage by stage with another build's, so that a
+rebuild can be shown to equal the layout it repeats (`test-compare-builds` plants a changed checksum).
 
 ## Layout of the repository
 
