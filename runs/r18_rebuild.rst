@@ -252,6 +252,9 @@ DEF and the reports.
     final.def            e31ca6448b2a6b4650adf786534c1d55ef78859d2290efd13f533dcbf95a6326
     final.gds            74cc496f31f446bf6802130e67012b99ad93a27917d7c0efd144e15148253fe5
 
+The picture runs/r18_layout.png shows E's final layout, drawn by the two commands of ``make layout-image
+IMAGE_STAGE=final``.
+
 The synthesis netlist and the first five databases equal those of run 17 and of the two builds of e92ba9c. This
 layout is not signed off, because of the hold miss below.
 
