@@ -133,6 +133,12 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
                  (flavour
                  swaps, on
                  build C)
+18   68ca32d     ECO round 2      24              +17.4    n/a      -13.4   n/a       n/a    n/a        n/a
+                 (full repair,
+                 estimate, on
+                 build C; route
+                 stopped on
+                 DRT-1231)
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.

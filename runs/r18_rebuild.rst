@@ -287,6 +287,24 @@ arrival is another one than on the extraction (2.2 ps earlier at FF), so every p
 it than to the mode reports. It now reads the extraction before the constraints (commit 4f794d8). A flavour round
 of that script on build C's routed database started from -10.3 ps and left -4.6 ps at the same leg.
 
-The leg needs a buffer: the ECO's second round, which adds buffers and routes the changed nets, or a larger hold
-margin on the 16 scan input legs at the global route stage, whose estimate lost 14 to 18 ps on them. Neither was
-run to a signed layout in this session.
+The leg needs a buffer. A third copy of build C's routed database (G) ran the ECO stage of commit 68ca32d with
+both rounds. Its second round, which repairs with buffers and sizes on the placement estimate of the changed nets,
+touched 5,724 nets, destroyed the wires of 2,540 and added, moved or resized 1,598 cells. Its own session read
+setup +17.4 ps after the setup repair, but hold -13.4 ps after the hold repair, from -7.1 ps. Its detailed route
+stopped on DRT-1231 at one pin without access points in the first and in the second attempt (the second after
+six iterations, 6,987 to 588 markers, with a peak of 45.7 GB under the C library's allocator), and the third
+attempt was still running when this record was written. The second round as it stands therefore does not close
+this leg. A larger hold margin on the 16 scan input legs at the global route stage, whose estimate lost 14 to
+18 ps on them, was not tried.
+
+7 What was run and what was not
+===============================
+
+``.ci/run`` passed on fresh clones of commits 5925c6f and a40cce8 with an empty HOME (exit 0). ``make
+test-compare-builds`` failed on its planted checksum as it must, naming ``placed.odb``. The planted-fault tests of
+the models (``make test-compare-model``) were run on run 17's layout (runs/r17_timing_models.rst).
+
+No layout of run 18 reached the sign-off run, so the own checks, ``make views``, ``make compare-model`` and ``make
+power-groups`` were not run on it. The ECO stage of commit 4f794d8 (the repair session reading the extraction
+first) was checked only by its flavour round on build C's routed database, not in a whole ECO stage. Release 1.0
+(run 17) remains the signed-off layout.
