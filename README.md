@@ -89,7 +89,9 @@ Open, each with its figure in runs/r18_rebuild.rst or runs/r17_release.rst:
 
 - Release 1.1 is not built. The first builds of the new scripts from empty folders stopped in the ECO stage (a
   fault under jemalloc, since removed from that stage). Rerun on their routed databases, its flavour round left
-  one scan input leg at -4.6 ps of hold at FF, which needs a buffer (runs/r18_rebuild.rst, section 6).
+  one scan input leg at -4.6 ps of hold at FF, which needs a buffer. The ECO's second round, tried on a copy,
+  made hold worse on its estimate (-13.4 ps) and its route stopped on `DRT-1231` (runs/r18_rebuild.rst,
+  section 6).
 - Detailed routing peaks at 43 GB, above the aim of about 40 GB: the router keeps a whole batch of clip workers
   live, and neither its clip size nor its batch size can be set from its command.
 - Release 1.0 margins are small: +4.2 ps of setup at SS, +2.0 ps of hold at FF, and 0.2 ps of slew at one scan
@@ -100,8 +102,6 @@ Open, each with its figure in runs/r18_rebuild.rst or runs/r17_release.rst:
   budgets count from a register clocked 3.3 ps after the mean arrival (doc/integration.rst, section 8.3).
 - The clock tree spreads 50.1 ps over all registers at SS in release 1.0, against the plan's aim of about 30 ps.
 - One control mutant survives (runs/r14_gated_layout.rst).
-- The ECO's second round (buffers and a detailed route), not needed in run 17, can stop on `DRT-1231` at pins of
-  kept nets.
 
 ## Running
 
