@@ -293,7 +293,7 @@ touched 5,724 nets, destroyed the wires of 2,540 and added, moved or resized 1,5
 setup +17.4 ps after the setup repair, but hold -13.4 ps after the hold repair, from -7.1 ps. Its detailed route
 stopped on DRT-1231 at one pin without access points in the first and in the second attempt (the second after
 six iterations, 6,987 to 588 markers, with a peak of 45.7 GB under the C library's allocator), and the third
-attempt was still running when this record was written. The second round as it stands therefore does not close
+attempt was stopped unfinished at the end of the session (7,013 markers after its second iteration). The second round as it stands therefore does not close
 this leg. A larger hold margin on the 16 scan input legs at the global route stage, whose estimate lost 14 to
 18 ps on them, was not tried.
 
