@@ -155,12 +155,24 @@ proc repair_design_with_test_pins {{margin 0}} {
 # Hold repair of the functional and the scan shift paths in one pass. The scan
 # enable is freed for it, and its own paths are left out, because every mode
 # holds it constant.
+#
+# The scan input legs are repaired with SCAN_IN_HOLD_MARGIN more margin: their
+# earliest input delay is moved that much earlier for the repair alone, and
+# put back to the budget of the constraints (0 against the mean clock arrival)
+# afterwards. The constraints themselves, and so sign-off, are unchanged.
 proc repair_hold_with_shift {{buffer_percent 40}} {
+  set scan_inputs [get_ports test_scan_in*]
+  if {[llength $scan_inputs] != 16} {
+    fail "repair_hold_with_shift: [llength $scan_inputs] scan input ports, 16 expected"
+  }
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -min [expr {-$::env(SCAN_IN_HOLD_MARGIN)}] $scan_inputs
   unset_case_analysis [get_ports test_scan_en]
   set_false_path -from [get_ports test_scan_en]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $buffer_percent
   unset_path_exceptions -from [get_ports test_scan_en]
   set_case_analysis 0 [get_ports test_scan_en]
+  set_input_delay {*}$outside -min 0 $scan_inputs
 }
 
 # A buffer at a port leaves the port on a new net and the old one named after

@@ -96,6 +96,15 @@ export ROUTE_THREADS := 12
 # change from estimated to extracted parasitics
 export HOLD_SLACK_MARGIN := 5
 
+# The 16 scan input legs (test_scan_in to the first flop of each chain) lost
+# 14.4 ps (run 17) and 18.1 ps (run 18, build C) of hold from the estimate to
+# the extraction, mostly in the clock arrival of the register that the port
+# budgets count from, and test_scan_in[2] ended 4.6 ps short at FF after the
+# ECO. Their hold is repaired with this much more margin in the clock tree and
+# global route stages. Setup of these legs has the 10 ns shift period, and in
+# the functional mode a 415 ps budget against legs of about 60 ps.
+export SCAN_IN_HOLD_MARGIN := 20
+
 # The ECO's setup and hold margins are set in the Makefile, beside the ECO
 # stage's stamp
 
