@@ -45,10 +45,13 @@ plant bad_figure
 awk -F '\t' 'BEGIN { OFS = "\t" } NR == 1000 { $4 = "n/a" } { print }' "$table" > "$work/bad_figure/power/instances.tsv"
 expect_bad_figure="line 1000: a figure is not a number"
 
-# Every figure of the first row doubled, so the row stays consistent
+# Every figure of the row with the largest total doubled, so the row stays
+# consistent. The first row served until run 19, whose first row (an INVx1 of
+# 0.24 nW) lay under the grouping's 1 nW tolerance, so the fault went unseen.
 plant doubled_row
-awk -F '\t' 'BEGIN { OFS = "\t"; CONVFMT = "%.17g" } NR == 2 { for (i = 3; i <= 6; i++) $i = 2 * $i } { print }' "$table" \
-  > "$work/doubled_row/power/instances.tsv"
+doubled=$(awk -F '\t' 'NR > 1 && $6 + 0 > largest { largest = $6 + 0; row = NR } END { print row }' "$table")
+awk -F '\t' -v row="$doubled" 'BEGIN { OFS = "\t"; CONVFMT = "%.17g" } NR == row { for (i = 3; i <= 6; i++) $i = 2 * $i } { print }' \
+  "$table" > "$work/doubled_row/power/instances.tsv"
 expect_doubled_row="total sums to"
 
 plant clock_cell
