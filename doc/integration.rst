@@ -10,11 +10,13 @@ block at 1.2 GHz with 16 SRAM macros, and the chip carries twelve instances of i
 the behaviour at the ports are given in the Chilaw-MTU interface specification, and the floorplan, clocking and
 budgets in the Chilaw-MTU specification.
 
-The figures below come from the final layout of run 17 and its views, or from an earlier run where a section
-says so. Run 17 is one ``make signoff`` of commit e93bfc1 from an empty build folder, the release build of the
-clock-gated netlist, whose ECO stage repaired the routed layout by threshold voltage swaps alone. Its sign-off run
-ended in SIGNOFF PASS (run 17 record, section 5). Run 17's netlist, floorplan, pins, bumps and grid are those of
-run 15 (the same synthesized netlist and floorplan logs), and its placement and wiring differ slightly.
+The figures below come from the final layout of run 19 and its views, or from an earlier run where a section
+says so. Run 19 is one ``make signoff`` of commit 4b2cfec from an empty build folder, the build of release 1.1,
+whose ECO stage repaired the routed layout by threshold voltage swaps alone. Its sign-off run ended in SIGNOFF
+PASS (run 19 record, section 5), and a second build of the same commit from another empty folder wrote the same
+databases and GDS (section 3 of that record). Run 19's netlist, floorplan, pins, bumps and grid are those of
+runs 15 and 17 (the same synthesized netlist and floorplan logs); its placement and wiring differ from run 17's
+(release 1.0).
 
 2 Outline and pins
 ==================
@@ -114,8 +116,8 @@ and 4 mW for each ``fakeram7_64x256``, 40 mW in all (specification, section 7.5)
 bumps and any chip-level distribution above the M9 feed points is not part of that figure and adds to it, so the
 chip's share is its total budget less the block's 2%.
 
-The final layout of run 17 gives a worst static drop of 1.59% on ``VDD`` and 1.40% on ``VSS`` (sign-off's
-``ir`` check) at a block power of 202.7 mW (sign-off's ``power`` check); run 15's gave 1.58%, 1.39% and 202.6 mW. Both rest on the assumed macro power
+The final layout of run 19 gives a worst static drop of 1.59% on ``VDD`` and 1.40% on ``VSS`` (sign-off's
+``ir`` check) at a block power of 200.8 mW (sign-off's ``power`` check); run 17's gave 1.59%, 1.40% and 202.7 mW. Both rest on the assumed macro power
 and are estimates.
 
 4 Clock
@@ -143,17 +145,17 @@ delay and the slew at the pin buffer beyond the figures below.
 The port budgets count from the mean clock arrival at the block's registers (section 5). The chip-level tree
 must therefore treat the ``clk`` pin of each instance as a sink whose insertion delay is that mean arrival, so
 that the block's registers and the chip top's registers at its interfaces are clocked together. The figures of
-the final layout of run 17 are listed below, from ``make clock-tree`` and the models of ``make views``.
+the final layout of run 19 are listed below, from ``make clock-tree`` and the models of ``make views``.
 
 =========================================  ==================================================================
 Figure                                     Value
 =========================================  ==================================================================
-Mean arrival at the registers, SS          395.2 ps
-Mean arrival at the registers, FF          249.6 ps
-Spread at the port registers, SS and FF    34.7 ps and 23.0 ps
-Skew over all registers, SS                50.1 ps (369.9 to 420.0 ps)
-Clock tree path in the SS models           311.7 to 398.8 ps (minimum and maximum, both edges)
-Clock tree path in the FF models           202.3 to 251.4 ps (minimum and maximum, both edges)
+Mean arrival at the registers, SS          392.5 ps
+Mean arrival at the registers, FF          247.3 ps
+Spread at the port registers, SS and FF    54.9 ps and 36.6 ps
+Skew over all registers, SS                62.1 ps (357.5 to 419.6 ps)
+Clock tree path in the SS models           302.8 to 398.6 ps (minimum and maximum, both edges)
+Clock tree path in the FF models           196.1 to 253.8 ps (minimum and maximum, both edges)
 =========================================  ==================================================================
 
 The Liberty models carry the insertion delay as the minimum and maximum clock tree path of ``clk``, which a
@@ -321,7 +323,8 @@ delay tables of every clock-to-output arc moved down by the output's latest less
 taken in the same session as ``write_timing_model`` takes them, without derates and port delays. Its transition
 tables, input arcs and clock tree paths are those of the written model, so the two models of SS hold the same
 arcs. At FF the written model is only the base of the hold model and stays in ``build/chilaw_mtu/timing_model``.
-The clock-to-output arcs were moved down by up to 28.4 ps at SS and 16.1 ps at FF over the 1,068 outputs.
+The ``func`` models of run 19 moved 2,136 clock-to-output tables down by up to 28.7 ps at SS and 15.9 ps at FF
+(run 17: 28.4 ps and 16.1 ps).
 
 The ``shift`` models are written with ``test_scan_en`` free instead of held at 1, so that they carry the setup and
 hold of the scan enable at every scan flop and clock gate that it reaches, which the chip top times where the
@@ -329,8 +332,8 @@ enable switches between shift and capture. Each scan input reaches the first flo
 output comes from the last flop of its chain, and the arcs of the other ports are present in ``shift`` as well.
 Setup and hold arcs do not depend on the period, so the chip top applies the 10 ns of ``shift`` itself.
 
-The worst arcs of the ``func`` models are listed below over the 106 ports that ``make compare-model`` compares,
-in ps. Setup and the latest clock to output come from the setup model, hold and the earliest clock to output from
+The worst arcs of the ``func`` models of run 17 (release 1.0's layout) are listed below over the 106 ports that
+``make compare-model`` compares, in ps; this table was not drawn again from run 19's models. Setup and the latest clock to output come from the setup model, hold and the earliest clock to output from
 the hold model of the corner. Setup and hold count from the ``clk`` pin, so a negative setup lets data arrive
 after the edge. The figures rest on the typical-only macro views and are estimates.
 
@@ -351,8 +354,9 @@ Interface                Corner  Largest setup  Largest hold  Latest output   Ea
 model in a wrapper, one session each, in every mode and corner. It compares every port of each interface, but only
 the lowest, middle and highest bit of a bus wider than 16 bits, without derates, and only the figures of the
 model's own check: setup and the latest clock to output for a setup model, hold and the earliest clock to output
-for a hold model. A figure missing on either side or more than 5 ps off fails. On the final layout of run 17 all
-nine models passed, each with every figure within 0.01 ps of the block's (run 17 timing models record).
+for a hold model. A figure missing on either side or more than 5 ps off fails. On the final layout of run 19 all
+nine models passed, each with every figure within 0.01 ps of the block's (run 19 record, section 7), as on run
+17's (run 17 timing models record).
 
 8.3 Constraints
 ---------------
@@ -391,8 +395,9 @@ File                                                Reader
 
 In the resolved files the drivers and loads stand for the chip top and give way to the real ones in a flat
 analysis. The reference register is the one nearest the mean arrival at SS. At FF the ``func`` reference register
-is clocked 3.3 ps after the mean arrival of its registers (run 17 timing models record), so a flat analysis at FF
-with these files counts the budgets from that much later than sign-off does.
+was clocked 3.3 ps after the mean arrival of its registers on run 17's layout (run 17 timing models record), so a
+flat analysis at FF with these files counts the budgets from about that much later than sign-off does. This offset
+was not measured again on run 19's layout.
 
 8.4 Abstract, layout, netlists and parasitics
 ---------------------------------------------

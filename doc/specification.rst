@@ -297,8 +297,9 @@ frees ``test_scan_en``, so that the shift paths are repaired with the functional
 
 The scan chain definitions are traced from the final layout and list every flop with its stored polarity, which is
 the register value for every flop of the flow's netlist. The chains of the clock-gated netlist are given below.
-The hold cells on scan inputs were last classed in run 14; the scan shift simulation row is from the release
-build, run 17, whose chains equal run 15's flop for flop.
+The hold cells on scan inputs were last classed in run 14; the scan shift simulation row is from run 19, the
+build of release 1.1, whose chains hold the same flops in a new order, from the scan reorder by first and nearest
+flop (run 18 record).
 
 ==============================================  ====================================================  ======
 Figure                                          Value                                                 Run
@@ -308,7 +309,7 @@ Chain length                                    1,760 to 1,761 flops            
 One load at 100 MHz                             17.6 us                                               run 15
 Clock leaf crossings on the chains              19,680 before the reorder, 2,948 after                run 15
 Hold cells on scan inputs after the tree        482 (6,792 with the earlier tree and no reorder)      run 14
-Scan shift simulation of the final netlist      Pass, every chain (1,825 shift edges)                 run 17
+Scan shift simulation of the final netlist      Pass, every chain (1,825 shift edges)                 run 19
 ==============================================  ====================================================  ======
 
 7 Floorplan
@@ -452,16 +453,16 @@ strap of its rail that runs under the pad. The feed points are written from the 
 The macros draw 40 mW (2 mW for each ``fakeram_256x64`` and 4 mW for each ``fakeram7_64x256``). The buffer block
 carries 16 mW on about 9,760 um2, about 1.64 W/mm2 against 0.68 W/mm2 for all the macros over the core of
 section 7.1. The static drop limit is 2% on each rail. The figures of the gated netlist are given below, from
-sign-off's ``ir`` and ``power`` checks on the final layout of run 17, the release build (run 14 for the hotspot
-positions). They rest
+sign-off's ``ir`` and ``power`` checks on the final layout of run 19, the build of release 1.1 (run 14 for the
+hotspot positions). They rest
 on the assumed macro power and are estimates.
 
 ===========================  ===============================================================
 Figure                       Value
 ===========================  ===============================================================
-Static drop, ``VDD``         1.59% (run 17); 1.43% in run 14, worst over the west session column
-Static drop, ``VSS``         1.40% (run 17); 1.38% in run 14, worst in the north-west corner
-Power                        202.7 mW (run 17)
+Static drop, ``VDD``         1.59% (run 19, as in run 17); 1.43% in run 14, worst over the west session column
+Static drop, ``VSS``         1.40% (run 19, as in run 17); 1.38% in run 14, worst in the north-west corner
+Power                        200.8 mW (run 19); 202.7 mW in run 17
 ===========================  ===============================================================
 
 7.6 Clock tree
@@ -511,22 +512,24 @@ at FF with 5 ps beyond the uncertainty. The project's own script measures the sl
 insertion delay and the skew on the final layout in every mode and corner.
 
 The plan aims at about 30 ps of skew at SS on extracted wires. The tree of the clock-gated netlist gave the
-figures below, on extracted wires from the clock tree report of run 17 (the release build), and on the placement
-estimate from runs 14 and 15.
-The range over all registers is above that aim, and which register groups set it was not traced. The arrival of
+figures below, on extracted wires from the clock tree report of run 19 (the build of release 1.1), and on the
+placement estimate from runs 14 and 15.
+The range over all registers is above that aim. Clock balance leaves the branches of the ``tm_*`` capture
+registers ahead of the mean (run 18 record), which widens it by construction; how much each register group adds
+was not traced. The arrival of
 gated against ungated registers was not reported apart.
 
 =========================================  ===============================  ==================  ======
 Figure                                     Value                            Wires               Run
 =========================================  ===============================  ==================  ======
 Mean register arrival, SS                  416.6 ps                         Placement estimate  run 14
-Mean register arrival, SS                  395.2 ps                         Extracted           run 17
+Mean register arrival, SS                  392.5 ps                         Extracted           run 19
 Spread, 1st to 99th percentile, SS         22.2 ps                          Placement estimate  run 14
 Hold cells added at the tree               9,070                            Placement estimate  run 15
-Register latency, SS                       369.9 to 420.0 ps (50.1 ps)      Extracted           run 17
-Register latency, FF                       234.4 to 264.8 ps (30.4 ps)      Extracted           run 17
-Spread at the port registers, SS           34.7 ps                          Extracted           run 17
-Worst slew at a pin of the tree, SS        54.9 ps, no pin over 60 ps       Extracted           run 17
+Register latency, SS                       357.5 to 419.6 ps (62.1 ps)      Extracted           run 19
+Register latency, FF                       225.7 to 266.6 ps (40.8 ps)      Extracted           run 19
+Spread at the port registers, SS           54.9 ps                          Extracted           run 19
+Worst slew at a pin of the tree, SS        56.9 ps, no pin over 60 ps       Extracted           run 19
 =========================================  ===============================  ==================  ======
 
 8 Budgets
@@ -632,7 +635,7 @@ Standard cells after synthesis (um2)              about 9,400     13,704        
 Standard cells with the scan flops (um2)          about 10,860    15,757                      run 15
 Core (um2)                                        about 49,060    58,525                      run 15
 Starting utilization                              52%             51.96%                      run 15
-Standard cells at global route (um2)              n/a             17,982                      run 17
+Standard cells at global route (um2)              n/a             17,908                      run 19
 Utilization in layout                             about 54%       52.56% at placement,        run 15
                                                                   56.08% at global route
 ================================================  ==============  ==========================  ======

@@ -139,6 +139,25 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
                  build C; route
                  stopped on
                  DRT-1231)
+19   4b2cfec     clock tree       24              -1.0     -1.6     +3.8    n/a       n/a    108,259    17,591
+                 (two builds,
+                 equal)
+19   4b2cfec     global route     24              -8.6     -12.4    -0.6    0         n/a    109,366    17,908
+                 (two builds,
+                 equal)
+19   4b2cfec     detailed route   24              +1.5     0        -3.6    n/a       0      n/a        n/a
+                 (two builds,
+                 equal;
+                 extracted)
+19   4b2cfec     ECO round 1      24              +12.1    0        +2.0    n/a       0      n/a        n/a
+                 (flavour
+                 swaps; two
+                 builds, equal
+                 to the GDS)
+19   4b2cfec     sign-off run     24              +12.1    0        +2.0    n/a       0      n/a        n/a
+19   eba79b9     release run      24              +12.1    0        +2.0    n/a       0      n/a        n/a
+                 (same layout,
+                 --release)
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.
@@ -165,3 +184,5 @@ The area is the placed standard-cell area without taps and macros. The records f
 * Run 17 timing models (one model for each check and mode, from run 17's final layout): ``r17_timing_models.rst``
 * Run 18 (exact rebuild, routing memory and the margins of release 1.0; two builds of one commit through
   detailed routing): ``r18_rebuild.rst``
+* Run 19 (release 1.1: one ``make signoff`` of one commit from an empty build folder, and a second build of the
+  same commit equal to it at every stage): ``r19_release.rst``
