@@ -107,12 +107,17 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb $(STAMP_DIR)/grt.sha
 # process: run 17 peaked at 47.6 GB on a 48 GB machine. jemalloc (Debian
 # package libjemalloc2) hands it back between batches. It is loaded for the
 # route stage only: an ECO repair session under it stopped on a segmentation
-# fault inside the timer's path search (run 18).
+# fault inside the timer's path search (run 18). Freed pages go back to the
+# system at once rather than after jemalloc's default 10 s: on run 19's global
+# route database the router's peak fell from 43.1 to 41.4 GB, and it wrote the
+# same routed database, byte for byte.
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-ROUTE_ALLOCATOR = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC),$(error $(JEMALLOC) is missing: install libjemalloc2))
+JEMALLOC_CONF := dirty_decay_ms:0,muzzy_decay_ms:0
+ROUTE_ALLOCATOR = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=$(JEMALLOC_CONF),$(error $(JEMALLOC) is missing: install libjemalloc2))
 
 route: $(BUILD_DIR)/routed.odb
-STAMP_routed := ROUTE_THREADS=$(ROUTE_THREADS) ALLOCATOR=jemalloc -- flow/detail_route.tcl $(STAGE_SCRIPTS)
+STAMP_routed := ROUTE_THREADS=$(ROUTE_THREADS) ALLOCATOR=jemalloc MALLOC_CONF=$(JEMALLOC_CONF) -- flow/detail_route.tcl \
+  $(STAGE_SCRIPTS)
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/grt.odb $(STAMP_DIR)/routed.sha
 	$(ROUTE_ALLOCATOR) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/10_detail_route.log
 
