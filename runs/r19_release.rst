@@ -133,9 +133,18 @@ Router time            64 min                46 min 36 s           48 min 12 s
 Peak, router's report  47.6 GB               43.1 GB               41.3 GB
 =====================  ====================  ====================  ====================
 
+A trial then ran the route stage of commit 4b2cfec again on build A's global route database with jemalloc set to
+return freed pages to the system at once (``MALLOC_CONF=dirty_decay_ms:0,muzzy_decay_ms:0``; the default keeps
+them for 10 s). Its router took 47 min 1 s beside a CI run, left the same marker counts in each iteration, and
+peaked at 41.4 GB (42.4 GB resident by ``/usr/bin/time``), against A's 43.1 GB: 40.6 GB in the first iteration
+(A: 41.9 GB) and 41.4 GB in the second (A: 43.1 GB). Between iterations it held 1.8 to 2.1 GB, where A held 4.8
+to 5.9 GB. Its routed database is byte for byte A's (``75c3cd99...``). Commit e60968e sets this for the route
+stage, which changes the stage's stamp; on the evidence of this trial a rebuild writes the same routed database,
+and so the same layout, as release 1.1. A whole build with it was not run.
+
 The machine's memory in use, sampled every 20 s, peaked at 48.0 GB with 3.1 GB of swap and then 11.3 GB of swap
 (23:21) while B's route ran beside A's ECO stage; both finished. The aim of about 40 GB for the router is not
-met (41.3 to 43.1 GB in this run, 40.7 to 43.1 GB in run 18). The router keeps a whole checkerboard batch of clip
+met (41.3 to 43.1 GB in this run's builds and 41.4 GB in the trial, 40.7 to 43.1 GB in run 18). The router keeps a whole checkerboard batch of clip
 workers live, and its command sets neither the clip size nor the batch size (run 18 record, section 3).
 
 5 Sign-off run of make signoff
@@ -287,7 +296,7 @@ Not run or not measured in this run:
   on run 19's.
 - Why build A's detailed route took 46 min alone where run 18's build C took 35 min was not traced.
 - How much each register group adds to the clock spread at SS (62.1 ps) was not traced.
-- The route memory aim of about 40 GB was not met (section 4).
+- The route memory aim of about 40 GB was not met (section 4), also not with the allocator setting of the trial.
 
 The margins of release 1.1 are +12.1 ps of setup at SS, +2.0 ps of hold at FF (the ECO flavour round's aim) and
 64.3 ps of slew.

@@ -88,7 +88,8 @@ and runs/r19_release.rst):
 Open, each with its figure in runs/r19_release.rst, runs/r18_rebuild.rst or runs/r17_release.rst:
 
 - Detailed routing peaks at 41.3 to 43.1 GB (run 19), above the aim of about 40 GB: the router keeps a whole
-  batch of clip workers live, and neither its clip size nor its batch size can be set from its command. Run 19's
+  batch of clip workers live, and neither its clip size nor its batch size can be set from its command. Returning
+  freed pages at once (now the route stage's setting) brought one trial to 41.4 GB with the same routed database. Run 19's
   second route, beside the first build's ECO stage, took the machine to 48.0 GB with 11.3 GB of swap.
 - Hold at FF signs off at +2.0 ps, the ECO's own aim; the hold passes stop there, not at a larger margin.
 - The ECO's second round (buffers and sizes, with a detailed route) made hold worse on its own estimate and its
