@@ -36,7 +36,15 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 5.4  -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 5.4  -offset 1.0
 
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 and M2 rails lie on each other along every row. At the default pitch
+# their V1 arrays put a cut every 54 nm: 4,148,576 cuts, nine tenths of all V1
+# shapes the detailed router loads, and every router worker holds its copy of
+# them until its batch of workers ends. On run 19's global route database the
+# first route iteration held 14.7 GB per tenth of its workers with them and
+# 9.1 GB without (the route peaked at 41.4 to 43.1 GB). One cut every 0.54 um
+# leaves 277,902 cuts; a cell's rail current then runs at most 0.27 um along M1
+# to a cut, and the rails still meet the M5 straps through M2 as before.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Default V6 arrays stand 34 nm apart and the deck wants 45
