@@ -29,7 +29,7 @@ $(STAMP_DIR)/%.sha: FORCE
 
 .PHONY: all libs synth floorplan scan pdn place cts grt route eco final gds scan-chains scan-sim fourstate \
  test-scan-sim test-fourstate clock-tree check-targets test-clock-tree test-check-targets \
-        own-checks own-tests signoff compare-model test-compare-model check-floorplan test-check-floorplan \
+        own-checks own-tests signoff compare-model test-compare-model model-arcs ref-offset check-floorplan test-check-floorplan \
         test-flow-guards tests early place-report route-report layout-image power-groups test-power-groups \
         function flow-ci ci clean views bench-test \
         stage-checksums compare-builds test-compare-builds
@@ -291,6 +291,24 @@ test-compare-model:
 	grep "^FAIL model_difference tm_ready " $(MODEL_FAULT_DIR)/model_func_ff_hold.log; \
 	echo "PASS latest_output: caught as tm_ready clk_to_out_min_rise, $$(grep -c '^FAIL model_difference' \
 	  $(MODEL_FAULT_DIR)/model_func_ff_hold.log) figures off"
+
+# The integration notes' table of the func models' worst arcs by interface,
+# drawn from the model figures of compare-model (run that first).
+model-arcs:
+	python3 scripts/model_arcs.py $(MODEL_COMPARE_DIR)
+
+# How far the resolved constraints' reference register lies from the mean
+# clock arrival, each mode at both corners, on the final layout and its SPEF.
+ref-offset: $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS)
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in slow fast; do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) scripts/ref_offset.tcl \
+	      > $(LOG_DIR)/ref_offset_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(REF_OFFSET|FLOW FAIL)' $(LOG_DIR)/ref_offset_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Checks
