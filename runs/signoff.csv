@@ -12,7 +12,7 @@ chilaw_mtu,hold_slack_ns,0.002008
 chilaw_mtu,max_delays_ns,0.416
 chilaw_mtu,period_ns,0.833
 chilaw_mtu,power_mw,200.813
-chilaw_mtu,setup_slack_ns,0.01211
+chilaw_mtu,setup_slack_ns,0.01224
 chilaw_mtu,synth_cells,94062
 chilaw_mtu,timed_endpoints,182265
 chilaw_mtu,wire_length_um,894869
