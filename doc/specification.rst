@@ -297,8 +297,8 @@ frees ``test_scan_en``, so that the shift paths are repaired with the functional
 
 The scan chain definitions are traced from the final layout and list every flop with its stored polarity, which is
 the register value for every flop of the flow's netlist. The chains of the clock-gated netlist are given below.
-The hold cells on scan inputs were last classed in run 14; the scan shift simulation row is from run 19, the
-build of release 1.1, whose chains hold the same flops in a new order, from the scan reorder by first and nearest
+The hold cells on scan inputs were last classed in run 14; the scan shift simulation row is from run 20, the
+build of release 1.2, whose chains hold the same flops in a new order, from the scan reorder by first and nearest
 flop (run 18 record).
 
 ==============================================  ====================================================  ======
@@ -309,7 +309,7 @@ Chain length                                    1,760 to 1,761 flops            
 One load at 100 MHz                             17.6 us                                               run 15
 Clock leaf crossings on the chains              19,680 before the reorder, 2,948 after                run 15
 Hold cells on scan inputs after the tree        482 (6,792 with the earlier tree and no reorder)      run 14
-Scan shift simulation of the final netlist      Pass, every chain (1,825 shift edges)                 run 19
+Scan shift simulation of the final netlist      Pass, every chain (1,825 shift edges)                 run 20
 ==============================================  ====================================================  ======
 
 7 Floorplan
@@ -427,17 +427,17 @@ and macro group.
 Signals use M1 to M7, and M8 and M9 carry power. The grid is listed below. Each pitch is that of one rail, and
 each layer carries one ``VDD`` and one ``VSS`` wire in every pitch.
 
-=====  ==========  ==========  =================================================================
+=====  ==========  ==========  ======================================================================
 Layer  Width (um)  Pitch (um)  Role
-=====  ==========  ==========  =================================================================
+=====  ==========  ==========  ======================================================================
 M1     0.018       0.54        Rails along the cell rows
-M2     0.018       0.54        Rails over the M1 rails
+M2     0.018       0.54        Rails over the M1 rails, joined to them by one V1 cut every 0.54 um
 M5     0.12        5.4         Straps over the core and across every macro, down to its M4 pins
 M6     0.288       5.4         Straps
 M7     0.544       10.8        Straps
 M8     1.6         5.4         Mesh
 M9     1.6         5.4         Mesh, and the supply pins of the block
-=====  ==========  ==========  =================================================================
+=====  ==========  ==========  ======================================================================
 
 The M8 and M9 straps repeat every 5.4 um over the whole core. Wide M8 and M9 wires need 1.0 um of spacing, so a
 5.4 um pitch allows straps of at most 1.7 um. The plan had closer straps over the buffer block alone. The grid of
@@ -447,23 +447,29 @@ where the nearest pads caught one M9 strap each (run 13). The 5.4 um pitch puts 
 under every pad and halves the mesh resistance. On the layout of run 13 it lowered the drop to 1.53% on ``VDD``
 and 1.73% on ``VSS`` (run 14).
 
+The M1 and M2 rails meet through one V1 cut every 0.54 um. Up to release 1.1 they met through a cut every 54 nm,
+the pitch's default, which made 4.1 million V1 cuts: nine tenths of the V1 shapes that the detailed router loads,
+of which every router worker holds a copy until its batch of workers ends. With the sparser cuts the router's
+peak fell from 41.3 to 43.1 GB to 32.0 GB, and the static drop rose from 1.59% to 1.70% on ``VDD`` and from 1.40%
+to 1.69% on ``VSS`` (run 20).
+
 The block is fed from flip-chip bumps on a 50 um grid for each rail, with the ``VSS`` grid offset by half a
 pitch in both directions. Each bump is a 16 um square pad and is given to sign-off as three points on every M9
 strap of its rail that runs under the pad. The feed points are written from the grid of the release floorplan.
 The macros draw 40 mW (2 mW for each ``fakeram_256x64`` and 4 mW for each ``fakeram7_64x256``). The buffer block
 carries 16 mW on about 9,760 um2, about 1.64 W/mm2 against 0.68 W/mm2 for all the macros over the core of
 section 7.1. The static drop limit is 2% on each rail. The figures of the gated netlist are given below, from
-sign-off's ``ir`` and ``power`` checks on the final layout of run 19, the build of release 1.1 (run 14 for the
+sign-off's ``ir`` and ``power`` checks on the final layout of run 20, the build of release 1.2 (run 14 for the
 hotspot positions). They rest
 on the assumed macro power and are estimates.
 
-===========================  ===============================================================
+===========================  ==========================================================================================
 Figure                       Value
-===========================  ===============================================================
-Static drop, ``VDD``         1.59% (run 19, as in run 17); 1.43% in run 14, worst over the west session column
-Static drop, ``VSS``         1.40% (run 19, as in run 17); 1.38% in run 14, worst in the north-west corner
-Power                        200.8 mW (run 19); 202.7 mW in run 17
-===========================  ===============================================================
+===========================  ==========================================================================================
+Static drop, ``VDD``         1.70% (run 20); 1.59% in runs 17 and 19; 1.43% in run 14, worst over the west session column
+Static drop, ``VSS``         1.69% (run 20); 1.40% in runs 17 and 19; 1.38% in run 14, worst in the north-west corner
+Power                        200.8 mW (runs 19 and 20); 202.7 mW in run 17
+===========================  ==========================================================================================
 
 7.6 Clock tree
 --------------
@@ -512,8 +518,8 @@ at FF with 5 ps beyond the uncertainty. The project's own script measures the sl
 insertion delay and the skew on the final layout in every mode and corner.
 
 The plan aims at about 30 ps of skew at SS on extracted wires. The tree of the clock-gated netlist gave the
-figures below, on extracted wires from the clock tree report of run 19 (the build of release 1.1), and on the
-placement estimate from runs 14 and 15.
+figures below, on extracted wires from the clock tree report of run 20 (the build of release 1.2, the same
+figures as run 19's), and on the placement estimate from runs 14 and 15.
 The range over all registers is above that aim. Clock balance leaves the branches of the ``tm_*`` capture
 registers ahead of the mean (run 18 record), which widens it by construction; how much each register group adds
 was not traced. The arrival of
@@ -523,13 +529,13 @@ gated against ungated registers was not reported apart.
 Figure                                     Value                            Wires               Run
 =========================================  ===============================  ==================  ======
 Mean register arrival, SS                  416.6 ps                         Placement estimate  run 14
-Mean register arrival, SS                  392.5 ps                         Extracted           run 19
+Mean register arrival, SS                  392.5 ps                         Extracted           run 20
 Spread, 1st to 99th percentile, SS         22.2 ps                          Placement estimate  run 14
 Hold cells added at the tree               9,070                            Placement estimate  run 15
-Register latency, SS                       357.5 to 419.6 ps (62.1 ps)      Extracted           run 19
-Register latency, FF                       225.7 to 266.6 ps (40.8 ps)      Extracted           run 19
-Spread at the port registers, SS           54.9 ps                          Extracted           run 19
-Worst slew at a pin of the tree, SS        56.9 ps, no pin over 60 ps       Extracted           run 19
+Register latency, SS                       357.5 to 419.6 ps (62.1 ps)      Extracted           run 20
+Register latency, FF                       225.7 to 266.6 ps (40.8 ps)      Extracted           run 20
+Spread at the port registers, SS           54.9 ps                          Extracted           run 20
+Worst slew at a pin of the tree, SS        56.9 ps, no pin over 60 ps       Extracted           run 20
 =========================================  ===============================  ==================  ======
 
 8 Budgets
@@ -635,7 +641,7 @@ Standard cells after synthesis (um2)              about 9,400     13,704        
 Standard cells with the scan flops (um2)          about 10,860    15,757                      run 15
 Core (um2)                                        about 49,060    58,525                      run 15
 Starting utilization                              52%             51.96%                      run 15
-Standard cells at global route (um2)              n/a             17,908                      run 19
+Standard cells at global route (um2)              n/a             17,908                      run 20
 Utilization in layout                             about 54%       52.56% at placement,        run 15
                                                                   56.08% at global route
 ================================================  ==============  ==========================  ======

@@ -158,6 +158,26 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
 19   eba79b9     release run      24              +12.1    0        +2.0    n/a       0      n/a        n/a
                  (same layout,
                  --release)
+20   38d7270     clock tree       24              -1.0     -1.6     +3.8    n/a       n/a    108,259    17,591
+                 (two builds,
+                 equal)
+20   38d7270     global route     24              -8.6     -12.4    -0.6    0         n/a    109,366    17,908
+                 (two builds,
+                 equal)
+20   38d7270     detailed route   24              +1.5     0        -3.6    n/a       0      n/a        n/a
+                 (two builds,
+                 equal;
+                 extracted;
+                 peak 32.0 GB)
+20   38d7270     ECO round 1      24              +12.2    0        +2.0    n/a       0      n/a        n/a
+                 (flavour
+                 swaps; two
+                 builds, equal
+                 to the GDS)
+20   38d7270     sign-off run     24              +12.2    0        +2.0    n/a       0      n/a        n/a
+20   0e0f37e     release run      24              +12.2    0        +2.0    n/a       0      n/a        n/a
+                 (same layout,
+                 --release)
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.
@@ -186,3 +206,6 @@ The area is the placed standard-cell area without taps and macros. The records f
   detailed routing): ``r18_rebuild.rst``
 * Run 19 (release 1.1: one ``make signoff`` of one commit from an empty build folder, and a second build of the
   same commit equal to it at every stage): ``r19_release.rst``
+* Run 20 (routing memory traced to the power grid's V1 arrays, trials of the route stage, and release 1.2: one
+  ``make signoff`` of one commit from an empty build folder, and a second build of the same commit equal to it at
+  every stage): ``r20_release.rst``

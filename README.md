@@ -7,58 +7,63 @@ Upstream frames from the MAC are decapsulated, and the MSS option of TCP SYNs is
 classifier. Configuration packets arrive in band and are answered on the upstream output. Memory BIST runs
 March C- on all macros, and every flop is on one of 16 scan chains.
 
-![chilaw_mtu, final layout of run 19](runs/layout.png)
+![chilaw_mtu, final layout of run 20](runs/layout.png)
 
-The picture shows the final layout of run 19 (runs/r19_release.rst), drawn by the two commands of `make
-layout-image IMAGE_STAGE=final`: the session table in two columns at the west edge, the elastic buffer in the
+The picture shows the final layout of run 20 (runs/r20_release.rst), drawn by the two commands of `make
+layout-image IMAGE_STAGE=final`; it is byte for byte the picture of run 19, whose placement run 20 repeats: the session table in two columns at the west edge, the elastic buffer in the
 south of the downstream lane, the clamp table at the east edge, scan flops in dark blue, other cells in light
 blue, clock tree buffers and clock gate clones in red, and the bus pins on the north and south edges.
 
-**Status: SIGNOFF PASS from one `make signoff` of commit 4b2cfec in an empty build folder (run 19); release 1.1
-signed off by `signoff run --release` at commit eba79b9.** Run 19 built the clock-gated netlist (88,296
-logic cells, 147 clock gates split into clones that take the place of leaf buffers, a buffer at every port but
-`clk`, M8 and M9 straps every 5.4 um) from synthesis to GDS and the views in one call, and a second build of the
-same commit from another empty folder wrote identical databases at every stage from the synthesis netlist to the
-GDS. Its ECO stage repaired the routed layout by threshold voltage swaps alone (one cell for setup, 64 for hold,
-20 slew drivers), so no cell moved and the layout kept the 0 markers of detailed routing. The sign-off run of
-`make signoff` (`signoff run signoff/chilaw_mtu.toml -j 10 --record`) ended in SIGNOFF PASS with 27 checks passed
-and none open (signoff/pending is empty; the lock check had nothing to compare in that clone): setup +12.1 ps at
-SS, hold +2.0 ps at FF, worst slew 255.7 ps against 320 ps, IR drop 1.59% and 1.40%, 200.8 mW. `signoff run signoff/chilaw_mtu.toml --release -j 12` on the same build
-folder, from the project's checkout at commit eba79b9 (4b2cfec and the run's runs/signoff.csv), then ended in
-SIGNOFF PASS with 29 checks passed, the lock and record checks among them: this is release 1.1. Release 1.0 (run 17, runs/r17_release.rst) stays described as it was built.
-The views for chip integration (doc/integration.rst) were built from run 19's final layout.
+**Status: SIGNOFF PASS from one `make signoff` of commit 38d7270 in an empty build folder (run 20); release 1.2
+signed off by `signoff run --release` at commit 0e0f37e.** Run 20 built the clock-gated netlist (88,296 logic
+cells, 147 clock gates split into clones that take the place of leaf buffers, a buffer at every port but `clk`, M8
+and M9 straps every 5.4 um) from synthesis to GDS and the views in one call, and a second build of the same commit
+from another empty folder wrote identical databases at every stage from the synthesis netlist to the GDS. Commit
+38d7270 differs from release 1.1 (run 19) in one line of the power grid: the M1 and M2 rails meet through one V1
+cut every 0.54 um instead of one every 54 nm, which took the detailed router's peak from 41.3 to 43.1 GB down to
+32.0 GB (runs/r20_release.rst). Its ECO stage repaired the routed layout by threshold voltage swaps alone (one
+cell for setup, 64 for hold, 20 slew drivers), so no cell moved and the layout kept the 0 markers of detailed
+routing. The sign-off run of `make signoff` (`signoff run signoff/chilaw_mtu.toml -j 10 --record`) ended in
+SIGNOFF PASS with 27 checks passed and none open (signoff/pending is empty; the lock check had nothing to compare
+in that clone): setup +12.2 ps at SS, hold +2.0 ps at FF, worst slew 255.7 ps against 320 ps, IR drop 1.70% and
+1.69% against 2%, 200.8 mW. `signoff run signoff/chilaw_mtu.toml --release -j 12` on the same build folder, from
+the project's checkout at commit 0e0f37e (38d7270, report targets that touch no stage, and the run's
+runs/signoff.csv), then ended in SIGNOFF PASS with 29 checks passed, the lock and record checks among them: this is
+release 1.2. Releases 1.0 (run 17, runs/r17_release.rst) and 1.1 (run 19, runs/r19_release.rst) stay described as
+they were built. The views for chip integration (doc/integration.rst) were built from run 20's final layout.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are listed in runs/index.rst. The figures of run 19 come from the
-whole `signoff run` of `make signoff` of commit 4b2cfec from an empty build folder, equal in its release run, and
+Each figure names the run that made it. Runs are listed in runs/index.rst. The figures of run 20 come from the
+whole `signoff run` of `make signoff` of commit 38d7270 from an empty build folder, equal in its release run, and
 from the project's own checks beside it; runs/signoff.csv holds its recorded figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Downstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | run 19, sign-off bench (`+test=workload`) |
-| Upstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | run 19, sign-off bench (`+test=workload`) |
-| Upstream latency, TCP header word to first word out | at most 16 cycles | 16 | run 19, sign-off bench |
-| Memory BIST, start to done | at most 6,000 cycles | 2,709 (command), 2,583 (pin) | run 19, sign-off bench |
-| Coverage, lines and branches | 90% | 100% and 100% | run 19, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control (one survivor, listed in runs/r14) | run 19, sign-off |
-| Logic cells after synthesis (buffers and ties aside) | at most 150,000 (limits file) | 88,296 | run 19 |
-| Die area | at most 64,826 um2 (goal) | 60,653 um2 (280.80 x 216.00 um) | run 19 |
-| Outline | 1.3:1, long edges north and south | die 1.300, core 1.306 | run 19, own check |
-| Setup at SS, 833 ps | WNS 0 | +12.1 ps, sign-off (+1.5 ps before the flavour swaps) | run 19 |
-| Hold at SS, TT and FF | 0 | +2.0 ps at FF, +7.8 ps at TT, +15.8 ps at SS, sign-off (-3.6 ps at FF before the swaps) | run 19 |
-| Slew at every pin | at most 320 ps | 255.7 ps worst at SS, none over, sign-off | run 19 |
-| Buffer at every port | every switching port | pass, sign-off | run 19 |
-| Clock skew, registers, SS | about 30 ps (plan) | 62.1 ps range on the extracted final layout (40.8 ps at FF), 54.9 ps at the port registers | run 19, own check |
-| Clock slew at every clock-tree pin | at most 60 ps | 56.9 ps worst, none over, SS, extracted | run 19, own check |
-| Static IR drop, each rail | at most 2% | 1.59% VDD, 1.40% VSS, sign-off | run 19 |
-| Power | macros within the limits file | pass, 200.8 mW in all | run 19 |
-| Global route overflow | 0 | 0 | run 19 |
-| Detailed route markers, DRC, LVS | 0, pass, pass | 0 after six iterations; sign-off drc, lvs and routing pass | run 19 |
-| Final netlist against the RTL, equivalence, gate simulation, crossings, structure | pass | pass | run 19 |
-| SLVT share | at most 28% | 2.37% | run 19, own check |
-| Scan chains | 16, lengths within 10% | 16, 1,760 to 1,761 flops, every flop storing its register value | run 19, own check |
-| Rebuild | two builds of one commit equal | equal at every stage, synthesis netlist to GDS | run 19, `make compare-builds` |
+| Downstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | run 20, sign-off bench (`+test=workload`) |
+| Upstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | run 20, sign-off bench (`+test=workload`) |
+| Upstream latency, TCP header word to first word out | at most 16 cycles | 16 | run 20, sign-off bench |
+| Memory BIST, start to done | at most 6,000 cycles | 2,709 (command), 2,583 (pin) | run 20, sign-off bench |
+| Coverage, lines and branches | 90% | 100% and 100% | run 20, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control (one survivor, listed in runs/r14) | run 20, sign-off |
+| Logic cells after synthesis (buffers and ties aside) | at most 150,000 (limits file) | 88,296 | run 20 |
+| Die area | at most 64,826 um2 (goal) | 60,653 um2 (280.80 x 216.00 um) | run 20 |
+| Outline | 1.3:1, long edges north and south | die 1.300, core 1.306 | run 20, own check |
+| Setup at SS, 833 ps | WNS 0 | +12.2 ps, sign-off (+1.5 ps before the flavour swaps) | run 20 |
+| Hold at SS, TT and FF | 0 | +2.0 ps at FF, +7.8 ps at TT, +15.8 ps at SS, sign-off (-3.6 ps at FF before the swaps) | run 20 |
+| Slew at every pin | at most 320 ps | 255.7 ps worst at SS, none over, sign-off | run 20 |
+| Buffer at every port | every switching port | pass, sign-off | run 20 |
+| Clock skew, registers, SS | about 30 ps (plan) | 62.1 ps range on the extracted final layout (40.8 ps at FF), 54.9 ps at the port registers | run 20, own check |
+| Clock slew at every clock-tree pin | at most 60 ps | 56.9 ps worst, none over, SS, extracted | run 20, own check |
+| Static IR drop, each rail | at most 2% | 1.70% VDD, 1.69% VSS, sign-off (release 1.1: 1.59% and 1.40%) | run 20 |
+| Power | macros within the limits file | pass, 200.8 mW in all | run 20 |
+| Global route overflow | 0 | 0 | run 20 |
+| Detailed route markers, DRC, LVS | 0, pass, pass | 0 after six iterations; sign-off drc, lvs and routing pass | run 20 |
+| Detailed route peak memory | below about 40 GB (aim) | 32.0 GB reported by the router in both builds (release 1.1: 41.3 to 43.1 GB) | run 20 |
+| Final netlist against the RTL, equivalence, gate simulation, crossings, structure | pass | pass | run 20 |
+| SLVT share | at most 28% | 2.37% | run 20, own check |
+| Scan chains | 16, lengths within 10% | 16, 1,760 to 1,761 flops, every flop storing its register value | run 20, own check |
+| Rebuild | two builds of one commit equal | equal at every stage, synthesis netlist to GDS | run 20, `make compare-builds` |
 
 The planned size was corrected to 75,000 logic cells after the first synthesis, because ASAP7 has no enable
 flop and its scan flop has only an inverted output. The design has 28,167 flops. Synthesis gates every register
@@ -69,38 +74,46 @@ within the ceiling.
 ## Closed and open
 
 Closed: every limit and goal of the sign-off configuration, in one `make signoff` of one commit from an empty
-build folder, with the project's own checks and their planted-fault tests: release 1.0 (run 17) and release 1.1
-(run 19), each then signed off by `signoff run --release`. Since release 1.0 (runs 18 and 19, runs/r18_rebuild.rst
-and runs/r19_release.rst):
+build folder, with the project's own checks and their planted-fault tests: release 1.0 (run 17), release 1.1
+(run 19) and release 1.2 (run 20), each then signed off by `signoff run --release`. Since release 1.0 (runs 18
+to 20, runs/r18_rebuild.rst, runs/r19_release.rst and runs/r20_release.rst):
 
 - Two builds of one commit from empty folders write identical databases at every stage from the synthesis netlist
-  to the GDS (run 19, section 3): cells are mirrored in order of name, and clock gate hanging removes buffers in
+  to the GDS (runs 19 and 20): cells are mirrored in order of name, and clock gate hanging removes buffers in
   order of net name, where both went by addresses in memory. Global placement repeats exactly at 8 threads.
   `make stage-checksums` and `make compare-builds` show it.
-- The route stage runs under jemalloc: 35 to 48 min of routing and a peak of 40.7 to 43.1 GB reported by the
-  router (runs 18 and 19), where run 17 took 64 min and 47.6 GB.
-- Nine timing models, one for each mode and check, pass `make compare-model` on run 19's layout within 0.01 ps.
+- Detailed routing peaks at 32.0 GB reported by the router (run 20, both builds), where run 17 took 47.6 GB and
+  run 19 41.3 to 43.1 GB. Every router worker holds its copy of the fixed shapes of its area until its batch of
+  workers ends, and nine tenths of the V1 shapes were the power grid's cuts between the M1 and M2 rails, one every
+  54 nm; the grid now places one every 0.54 um. Fewer router threads did not lower the peak (8 against 12 threads,
+  run 20, section 2). The route stage runs under jemalloc and returns freed pages at once.
+- Nine timing models, one for each mode and check, pass `make compare-model` on run 20's layout within 0.01 ps.
 - The scan reorder no longer makes long links, the ECO's table and slew repair keep the 20% margin, its hold
   passes no longer drop an endpoint after one path, clock balance leaves the `tm_*` registers' branches as built,
-  and the scan input legs get 20 ps more hold margin in the tree and global route stages. Release 1.1 signs off
-  with +12.1 ps of setup at SS and a worst slew of 255.7 ps (release 1.0: +4.2 ps and 319.8 ps).
+  and the scan input legs get 20 ps more hold margin in the tree and global route stages. Releases 1.1 and 1.2
+  sign off with +12.1 and +12.2 ps of setup at SS and a worst slew of 255.7 ps (release 1.0: +4.2 ps and
+  319.8 ps).
+- The resolved constraints' reference register lies 0.4 ps before the mean clock arrival at FF on the layouts of
+  runs 19 and 20 (run 17: 3.3 ps after it), measured by `make ref-offset`; the integration notes' table of the
+  models' worst arcs is drawn by `make model-arcs` from run 20's models (it was run 17's).
 
-Open, each with its figure in runs/r19_release.rst, runs/r18_rebuild.rst or runs/r17_release.rst:
+Open, each with its figure in runs/r20_release.rst, runs/r19_release.rst, runs/r18_rebuild.rst or
+runs/r17_release.rst:
 
-- Detailed routing peaks at 41.3 to 43.1 GB (run 19), above the aim of about 40 GB: the router keeps a whole
-  batch of clip workers live, and neither its clip size nor its batch size can be set from its command. Returning
-  freed pages at once (now the route stage's setting) brought one trial to 41.4 GB with the same routed database. Run 19's
-  second route, beside the first build's ECO stage, took the machine to 48.0 GB with 11.3 GB of swap.
+- The sparser V1 cuts raised the static IR drop from 1.59% to 1.70% on VDD and from 1.40% to 1.69% on VSS (limit
+  2%), more than the rail resistance between cuts explains; the cause, and a pitch that would keep the drop and
+  most of the memory saving, were not traced.
 - Hold at FF signs off at +2.0 ps, the ECO's own aim; the hold passes stop there, not at a larger margin.
 - The ECO's second round (buffers and sizes, with a detailed route) made hold worse on its own estimate and its
-  route stopped on `DRT-1231` when tried on run 18's layout; run 19 did not need it, and it is not fixed.
-- The clock tree spreads 62.1 ps over all registers at SS in release 1.1 (50.1 ps in release 1.0), against the
-  plan's aim of about 30 ps; the `tm_*` branches, now left ahead of the mean, widen it by construction.
+  route stopped on `DRT-1231` when tried on run 18's layout; runs 19 and 20 did not need it, and it is not fixed.
+- The clock tree spreads 62.1 ps over all registers at SS in releases 1.1 and 1.2 (50.1 ps in release 1.0),
+  against the plan's aim of about 30 ps; the `tm_*` branches, now left ahead of the mean, widen it by
+  construction.
 - Both SRAM macros have typical views only, so the paths through them, the IR drop and the power are estimates.
 - The `shift` timing models carry the setup and hold of `test_scan_en`, which every sign-off mode holds, so
   sign-off has not judged them. The hold models' transition tables are those of the latest path. The resolved
-  constraints of each mode are written at SS; on run 17's layout their budgets at FF counted from a register
-  clocked 3.3 ps after the mean arrival (doc/integration.rst, section 8.3), which was not measured again on run 19.
+  constraints of each mode are written at SS, so at FF their budgets count from a register clocked slightly off
+  the mean arrival (doc/integration.rst, section 8.3).
 - One control mutant survives (runs/r14_gated_layout.rst).
 
 ## Running
@@ -149,10 +162,14 @@ Liberty model, in its mode and corner and for its own check, and fails on a diff
 of each instance into macros, clock tree, registers and logic and checks the sum against sign-off's total.
 Each has a planted-fault test (`test-compare-model`, `test-power-groups`). `make bench-test TEST=name` runs one bench
 test, also those outside the sign-off runs.
-On run 19's layout `make compare-model` passes for all nine models, each figure within 0.01 ps (runs/r19_release.rst,
-section 7), as on run 17's (runs/r17_timing_models.rst). The release 1.0 views held one model a corner, whose single clock-to-output arc was the latest arrival, and failed on
+On run 20's layout `make compare-model` passes for all nine models, each figure within 0.01 ps (runs/r20_release.rst,
+section 8), as on runs 17 and 19 (runs/r17_timing_models.rst, runs/r19_release.rst). The release 1.0 views held one model a corner, whose single clock-to-output arc was the latest arrival, and failed on
 the earliest clock to output by up to 28.4 ps (SS) and 15.2 ps (FF).
-`make power-groups` passes (runs/r19_release.rst, section 7). doc/bist.rst gives the BIST sequence for chip integration.
+`make power-groups` passes (runs/r20_release.rst, section 8). `make model-arcs` prints the integration notes' table of
+the `func` models' worst arcs by interface from the figures of `make compare-model`, and `make ref-offset` measures how
+far the register that the resolved constraint files count their budgets from lies from the mean clock arrival, in
+each mode at SS and FF; both stop on a missing file or a line they cannot read. doc/bist.rst gives the BIST sequence
+for chip integration.
 `make stage-checksums` writes the SHA-256 of every stage database of a build (the GDS without its time stamps),
 and `make compare-builds OTHER_CHECKSUMS=file` compares them stage by stage with another build's, so that a
 rebuild can be shown to equal the layout it repeats (`test-compare-builds` plants a changed checksum).
