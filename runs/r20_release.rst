@@ -11,16 +11,17 @@ times are upper bounds.
 1 What the router holds
 =======================
 
-The router's progress lines give the memory in use at every tenth of an iteration's clip workers. In run 19's
-builds and trials the memory rose through each of the four checkerboard batches of an iteration and fell to about
-2 GB at each batch's end, where the router writes the batch's results back and frees its workers: in the first
-iteration of the allocator trial (run 19 record, section 4) 14.3 GB at the first tenth, 29.0 GB at the second,
+The router's progress lines give the memory in use at every tenth of an iteration's clip workers. In the
+allocator trial of run 19 the memory rose through each of the four checkerboard batches of an iteration and fell
+to about 2 GB at each batch's end, where the router writes the batch's results back and frees its workers: in the first
+iteration of that trial (run 19 record, section 4) 14.3 GB at the first tenth, 29.0 GB at the second,
 7.9 GB at the third (a new batch). The peak is therefore what a whole batch of finished workers holds, about
 14.7 GB for every tenth of the workers, and not what the threads hold while they route.
 
 The router loaded 4,578,059 shapes on the V1 cut layer, more than on any other layer (M1: 2,797,102). Of these,
 4,148,576 were the cuts of the power grid's 1,879 V1 arrays between the M1 and M2 rails, which lie on each other
-along every row: at the default pitch a cut every 54 nm. Each worker copies the fixed shapes of its area.
+along every row: at the default pitch a cut every 54 nm. Each worker takes the fixed shapes of its area into
+structures of its own, which it keeps until the batch ends.
 
 A diagnostic session (not part of the flow) removed those 1,879 arrays from a copy of the global route database
 in memory and ran the route stage's first iteration on it, at 6 threads; the router then loaded 429,483 V1
@@ -31,8 +32,9 @@ shapes. It held 9.6 GB at the first tenth of the workers and 18.7 GB at the seco
 ==============
 
 A second trial ran the route stage of commit e60968e (jemalloc, freed pages returned at once) on build A's global
-route database at 8 threads instead of 12. The first 12 min of its first iteration ran beside the diagnostic
-session, and the rest beside build A of this run (synthesis to the clock tree), so its times are not comparable.
+route database at 8 threads instead of 12. Its pin access and the first minutes of its first iteration ran
+beside the diagnostic session, and the rest beside build A of this run (synthesis to the clock tree), so its
+times are not comparable.
 
 ===========================================  ====================  ====================
 Figure                                       12 threads (run 19    8 threads (this run)
@@ -55,8 +57,8 @@ the lever.
 3 Power grid
 ============
 
-Commit 38d7270 gives the M1 to M2 connection of the power grid a cut pitch of 0.54 um (``flow/pdn.tcl``), one
-cut for every ten of the default: 277,902 cuts in the same 1,879 arrays, measured by a session on the power grid
+Commit 38d7270 gives the M1 to M2 connection of the power grid a cut pitch of 0.54 um (``flow/pdn.tcl``), about
+one cut for every fifteen of the default: 277,902 cuts in the same 1,879 arrays, measured by a session on the power grid
 database of a trial of the stage. The rails' current then runs at most 0.27 um along M1 to a cut, and the rails
 meet the M5 straps through M2 as before; the sign-off IR-drop check judges the grid (section 6). Nothing else
 changed: no RTL, constraint, target, budget or other stage.
@@ -70,7 +72,7 @@ TNS and -0.6 ps of hold at the global route.
 
 Build A is one ``make signoff SIGNOFF_JOBS=10`` in a fresh clone of commit 38d7270 whose ``build`` link pointed at
 a new, empty folder. Its detailed route ran beside build B's stages from global placement to global route for
-its first 35 min; build B's detailed route ran beside A's ECO stage and views. The table sets A beside run 19's
+its first 35 min; build B's detailed route ran beside A's ECO stage, views and the start of its sign-off run. The table sets A beside run 19's
 build A (release 1.1).
 
 =================================  ====================  ====================
@@ -110,7 +112,7 @@ for hold in two passes, 20 slew drivers to SL), and no second round ran.
 
 Build B, a second fresh clone of commit 38d7270 with its own empty build folder, ran ``make grt`` beside A (50 min,
 from 03:35) and then ``make gds`` once A's detailed route had ended (1 h 27 min, from 04:45). Its router took
-44 min 18 s beside A's ECO stage, views and sign-off run, peaked at 32.0 GB, and left the same marker counts in
+44 min 18 s beside A's ECO stage, views and the start of its sign-off run, peaked at 32.0 GB, and left the same marker counts in
 each iteration as A's. The machine's memory in use, sampled every 20 s, peaked at 42.1 GB during B's route with
 A's ECO stage beside it, with no swap in use (run 19: 48.0 GB and 11.3 GB of swap at the same point).
 
