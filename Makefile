@@ -29,7 +29,7 @@ $(STAMP_DIR)/%.sha: FORCE
 
 .PHONY: all libs synth floorplan scan pdn place cts grt route eco final gds scan-chains scan-sim fourstate \
  test-scan-sim test-fourstate clock-tree check-targets test-clock-tree test-check-targets \
-        own-checks own-tests signoff compare-model test-compare-model model-arcs ref-offset check-floorplan test-check-floorplan \
+        own-checks own-tests signoff compare-model test-compare-model model-arcs ref-offset hold-classes grid-trial check-floorplan test-check-floorplan \
         test-flow-guards tests early place-report route-report layout-image power-groups test-power-groups \
         function flow-ci ci clean views bench-test \
         stage-checksums compare-builds test-compare-builds
@@ -74,7 +74,7 @@ $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/floorplan.odb $(STAMP_DIR)/scan.sha
 	$(OPENROAD) flow/scan_replace.tcl 2>&1 | tee $(LOG_DIR)/3_scan.log
 
 pdn: $(BUILD_DIR)/pdn.odb
-STAMP_pdn := THREADS=$(THREADS) -- flow/pdn.tcl $(STAGE_SCRIPTS)
+STAMP_pdn := THREADS=$(THREADS) -- flow/pdn.tcl flow/pdn_grid.tcl $(STAGE_SCRIPTS)
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/scan.odb $(STAMP_DIR)/pdn.sha
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/4_pdn.log
 
@@ -296,6 +296,25 @@ test-compare-model:
 # drawn from the model figures of compare-model (run that first).
 model-arcs:
 	python3 scripts/model_arcs.py $(MODEL_COMPARE_DIR)
+
+# Hold cells of a stage database from the clock tree on, classed by the first
+# endpoint behind them, with the FF hold path into each endpoint and every
+# register's clock arrival (specification, section 8.1). It reads the stage's
+# database as it stands and builds nothing.
+HOLD_STAGE ?= cts
+HOLD_DIR   ?= $(BUILD_DIR)/hold_classes_$(HOLD_STAGE)
+HOLD_SPEF  ?=
+hold-classes: $(SLOW_LIBS) $(FAST_LIBS)
+	@mkdir -p $(HOLD_DIR)
+	HOLD_DB=$(BUILD_DIR)/$(HOLD_STAGE).odb HOLD_DIR=$(HOLD_DIR) HOLD_SPEF=$(HOLD_SPEF) $(OPENROAD) scripts/hold_classes.tcl \
+	  > $(HOLD_DIR)/hold_classes.log 2>&1 || { tail -5 $(HOLD_DIR)/hold_classes.log; exit 1; }
+	python3 scripts/hold_classes.py $(HOLD_DIR)
+
+# A finished layout with its power grid built anew for a static drop trial of
+# the grid settings (GRID_TRIAL_IN to GRID_TRIAL_OUT). The database serves the
+# drop analysis only: new straps may cross signal wires.
+grid-trial:
+	GRID_TRIAL_IN=$(GRID_TRIAL_IN) GRID_TRIAL_OUT=$(GRID_TRIAL_OUT) $(OPENROAD) scripts/grid_trial.tcl
 
 # How far the resolved constraints' reference register lies from the mean
 # clock arrival, each mode at both corners, on the final layout and its SPEF.

@@ -160,6 +160,15 @@ proc repair_design_with_test_pins {{margin 0}} {
 # earliest input delay is moved that much earlier for the repair alone, and
 # put back to the budget of the constraints (0 against the mean clock arrival)
 # afterwards. The constraints themselves, and so sign-off, are unchanged.
+#
+# Hold cells are the delay cells HB4xp67 (about 35 ps at FF, 2.4 times a
+# BUFx2 for 1.4 times its area); the platform's bar on *xp* cells is lifted
+# for them alone, for this repair. A second pass with plain buffers takes the
+# endpoints whose setup slack leaves no room for a delay cell. Of run 20's
+# 8,859 hold cells (all BUFx2) at the tree, 4,324 lay on paths into the macro
+# inputs, most of them in front of the test multiplexer on both of its
+# inputs; each macro input with a hold miss therefore first gets delay cells
+# of its own at the pin, which serve every path into it.
 proc repair_hold_with_shift {{buffer_percent 40}} {
   set scan_inputs [get_ports test_scan_in*]
   if {[llength $scan_inputs] != 16} {
@@ -169,10 +178,76 @@ proc repair_hold_with_shift {{buffer_percent 40}} {
   set_input_delay {*}$outside -min [expr {-$::env(SCAN_IN_HOLD_MARGIN)}] $scan_inputs
   unset_case_analysis [get_ports test_scan_en]
   set_false_path -from [get_ports test_scan_en]
+  set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  if {![llength $delay_cells]} {
+    fail "repair_hold_with_shift: no cell matches $::env(HOLD_DELAY_CELLS)"
+  }
+  delay_macro_inputs $::env(HOLD_MACRO_CELL) $::env(HOLD_SLACK_MARGIN) 3
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $buffer_percent
+  set_dont_use $delay_cells
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $buffer_percent
   unset_path_exceptions -from [get_ports test_scan_en]
   set_case_analysis 0 [get_ports test_scan_en]
   set_input_delay {*}$outside -min 0 $scan_inputs
+}
+
+# Delay cells at the macro inputs whose FF hold slack is under the margin, one
+# a round, placed at the pin. A pin whose setup slack at SS would not keep
+# setup_room ps after the cell is left to the repair that follows.
+proc delay_macro_inputs {cell_name margin rounds {setup_room 100}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells [get_lib_cells $cell_name]
+  if {![llength $cells]} {
+    fail "delay_macro_inputs: no cell matches $cell_name"
+  }
+  set cell [get_property [lindex $cells 0] name]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold_macro_([0-9]+)$} [$inst getName] -> number] && $number >= $index} {
+      set index [expr {$number + 1}]
+    }
+  }
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set targets {}
+    set skipped 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $hold] || $hold >= $margin} continue
+        if {![string is double -strict $setup] || $setup < $setup_room} {
+          incr skipped
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend targets [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+    }
+    foreach target $targets {
+      lassign $target pin x y
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name hold_macro_$index -net_name hold_macro_net_$index
+      incr index
+    }
+    incr total [llength $targets]
+    puts "Macro input delay round $round: [llength $targets] cells, $skipped pins without setup room"
+    if {![llength $targets]} {
+      break
+    }
+  }
+  if {$total} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "Macro input delay cells: $total"
 }
 
 # A buffer at a port leaves the port on a new net and the old one named after

@@ -66,6 +66,16 @@ export TAP_CELL_NAME    := TAPCELL_ASAP7_75t_L
 export MACRO_ROWS_HALO_X := $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y := $(MACRO_HALO)
 
+# Power grid (flow/pdn_grid.tcl): V1 cut pitch between the M1 and M2 rails,
+# and the pitch of each net's M5 straps, in um. Run 20's worst static drop lay
+# at the west end of rows beside a buffer memory, under a cluster of clock
+# buffers: the M5 strap there passes 0.14 um short of the rails, so the rails
+# met their next strap 5.1 um east. With the grid rebuilt on run 20's layout,
+# a V1 cut every 0.108 um gave 1.71% and 1.69% (0.54 um: 1.70% and 1.69%),
+# and M5 straps every 2.7 um gave 1.18% and 0.84%.
+export PDN_V1_CUT_PITCH := 0.54
+export PDN_M5_PITCH     := 2.7
+
 # ------------------------------------------------------------------------------
 # Placement and optimization
 # ------------------------------------------------------------------------------
@@ -95,6 +105,10 @@ export ROUTE_THREADS := 12
 # Hold is repaired at FF with a few ps beyond the 8 ps of uncertainty, for the
 # change from estimated to extracted parasitics
 export HOLD_SLACK_MARGIN := 5
+
+# Delay cells for hold repair (flow/common.tcl, repair_hold_with_shift)
+export HOLD_DELAY_CELLS := */HB*xp67_ASAP7_75t_*
+export HOLD_MACRO_CELL  := */HB4xp67_ASAP7_75t_R
 
 # The 16 scan input legs (test_scan_in to the first flop of each chain) lost
 # 14.4 ps (run 17) and 18.1 ps (run 18, build C) of hold from the estimate to
