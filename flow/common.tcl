@@ -203,10 +203,13 @@ proc delay_macro_inputs {cell_name margin rounds {setup_room 100}} {
     fail "delay_macro_inputs: no cell matches $cell_name"
   }
   set cell [get_property [lindex $cells 0] name]
+  # insert_buffer appends a number of its own to each name; the index that
+  # comes first counts the delay cells of earlier calls, so that every call
+  # gives names of its own
   set index 0
   foreach inst [$block getInsts] {
-    if {[regexp {^hold_macro_([0-9]+)$} [$inst getName] -> number] && $number >= $index} {
-      set index [expr {$number + 1}]
+    if {[string match hold_macro_* [$inst getName]]} {
+      incr index
     }
   }
   set total 0
