@@ -92,7 +92,7 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/scan_chains.odb $(STAMP_DIR)/placed.sha
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOG_DIR)/7_detail_place.log
 
 cts: $(BUILD_DIR)/cts.odb
-STAMP_cts := THREADS=$(THREADS) CLOCK_GATE_SPLIT=$(CLOCK_GATE_SPLIT) -- flow/cts.tcl flow/clock_slew.tcl \
+STAMP_cts := THREADS=$(THREADS) CLOCK_GATE_SPLIT=$(CLOCK_GATE_SPLIT) CLOCK_LEAF_TRIM=$(CLOCK_LEAF_TRIM) -- flow/cts.tcl flow/clock_slew.tcl \
   flow/clock_gates.tcl flow/scan_reorder.tcl flow/report_place.tcl $(STAGE_SCRIPTS)
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMP_DIR)/cts.sha $(FAST_LIBS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/8_cts.log

@@ -330,3 +330,195 @@ proc balance_clock_leaves {rounds threshold} {
     detailed_placement
   }
 }
+
+# ------------------------------------------------------------------------------
+# Leaf trim
+# ------------------------------------------------------------------------------
+
+# On run 20's final layout the registers outside the traffic manager capture
+# group spread over 52.9 ps at SS (366.7 to 419.6 ps) while the registers of
+# one leaf net lay within 1.2 ps of each other on average: the spread is
+# between leaf nets. The earliest leaves drove one to seven registers, whose
+# light load makes the leaf cell fast; the latest were clock gate clones of
+# 16 registers, 25 ps behind the mean. The registers of a leaf with few of
+# them are moved to the nearest leaf net of the same gate (or, for a leaf
+# buffer, of any ungated leaf buffer), and late leaf cells are sized up.
+
+# Leaf nets: clock nets that drive register clock pins, with their driver
+proc clock_leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master]} continue
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $iterm
+      } else {
+        incr others
+      }
+    }
+    if {![llength $registers] || $others} continue
+    lappend leaves [list $net $inst $registers]
+  }
+  return $leaves
+}
+
+# The group a leaf may share registers with: the clones of one clock gate, or
+# the ungated leaf buffers
+proc clock_leaf_group {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return "gate:[regsub {split[0-9]+$} [$inst getName] {}]"
+  }
+  if {[ungated [[$inst findITerm A] getNet]]} {
+    return ungated
+  }
+  return ""
+}
+
+proc merge_small_leaves {max_registers max_load max_distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set early_registers [port_capture_registers tm_*]
+  set leaves [clock_leaf_nets]
+  # Leaves by group, with their load, skipping those with capture registers
+  set load [dict create]
+  set by_group [dict create]
+  foreach leaf $leaves {
+    lassign $leaf net inst registers
+    set kept 0
+    foreach iterm $registers {
+      if {[dict exists $early_registers [[$iterm getInst] getName]]} {
+        set kept 1
+      }
+    }
+    if {$kept} continue
+    set group [clock_leaf_group $inst]
+    if {$group eq ""} continue
+    dict set load [$net getName] [llength $registers]
+    dict lappend by_group $group [list [$net getName] [$inst getName]]
+  }
+  set moved 0
+  set removed 0
+  foreach leaf $leaves {
+    lassign $leaf net inst registers
+    if {[llength $registers] > $max_registers || ![dict exists $load [$net getName]]} continue
+    set group [clock_leaf_group $inst]
+    set left [llength $registers]
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      set best_distance 0
+      foreach entry [dict get $by_group $group] {
+        lassign $entry other_name other_inst_name
+        # Leaves of few registers take none, and may be gone
+        if {$other_name eq [$net getName] || [dict get $load $other_name] <= $max_registers} continue
+        if {[dict get $load $other_name] >= $max_load} continue
+        set other [$block findNet $other_name]
+        set other_inst [$block findInst $other_inst_name]
+        lassign [[$other_inst findITerm [expr {[string match ICG* [[$other_inst getMaster] getName]] ? "GCLK" : "Y"}]] getAvgXY] \
+          found ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance > $max_distance * $dbu} continue
+        if {$best eq "" || $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} continue
+      $iterm disconnect
+      $iterm connect $best
+      dict incr load [$best getName]
+      dict incr load [$net getName] -1
+      incr left -1
+      incr moved
+    }
+    # A leaf cell left without registers goes, and so does each buffer above
+    # it that then drives nothing
+    if {!$left} {
+      set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+      set parent [$input getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      while {$parent ne "NULL"} {
+        set sinks 0
+        foreach other [$parent getITerms] {
+          if {[$other isInputSignal]} {
+            incr sinks
+          }
+        }
+        if {$sinks} break
+        set driver [$parent getFirstOutput]
+        if {$driver eq "NULL"} break
+        set up [$driver getInst]
+        if {![string match BUF* [[$up getMaster] getName]]} break
+        set next [[$up findITerm A] getNet]
+        odb::dbInst_destroy $up
+        odb::dbNet_destroy $parent
+        incr removed
+        set parent $next
+      }
+    }
+  }
+  puts "Leaf merge: $moved registers moved from leaves of at most $max_registers, $removed clock cells removed"
+}
+
+# Late leaf cells one size up, a round at a time, while their registers' mean
+# arrival at SS lies more than tolerance ps after the median leaf
+proc speed_late_leaves {tolerance rounds} {
+  set sizes {
+    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  }
+  set early_registers [port_capture_registers tm_*]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    foreach leaf [clock_leaf_nets] {
+      lassign $leaf net inst registers
+      set kept 0
+      foreach iterm $registers {
+        if {[dict exists $early_registers [[$iterm getInst] getName]]} {
+          set kept 1
+        }
+      }
+      if {$kept} continue
+      set arrivals [clock_register_arrivals $net]
+      if {![llength $arrivals]} continue
+      set sum 0.0
+      foreach arrival $arrivals {
+        set sum [expr {$sum + $arrival}]
+      }
+      lappend means [list $inst [expr {$sum / [llength $arrivals]}]]
+    }
+    set sorted [lsort -real -index 1 $means]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+    set resized 0
+    foreach entry $means {
+      lassign $entry inst mean
+      if {$mean - $median <= $tolerance} continue
+      set name [[$inst getMaster] getName]
+      foreach list $sizes {
+        set index [lsearch -exact $list $name]
+        if {$index >= 0 && $index < [llength $list] - 1} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $list [expr {$index + 1}]]]
+          incr resized
+          break
+        }
+      }
+    }
+    puts [format "Leaf speed-up round %d: median %.1f ps, %d leaf cells sized up" $round $median $resized]
+    if {!$resized} {
+      break
+    }
+    detailed_placement
+  }
+}

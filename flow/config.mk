@@ -98,6 +98,11 @@ export FUNC_SDC         := constraints/chilaw_mtu_func.sdc constraints/chilaw_mt
 # Clones of each clock gate for clusters of 16 registers within 40 um (run 12)
 export CLOCK_GATE_SPLIT ?= 1
 
+# Leaf trim after the tree (flow/clock_slew.tcl): registers of leaves with at
+# most three of them join a neighbouring leaf of their gate, and late leaf
+# cells are sized up. A trial of the clock tree stage only, off in the flow.
+export CLOCK_LEAF_TRIM ?= 0
+
 # Detailed routing of run 7 took 47.8 GB at its peak on 14 threads, and that
 # of run 10 46.7 GB on 8, on a 48 GB machine with 32 GB of swap. It runs on 12.
 export ROUTE_THREADS := 12

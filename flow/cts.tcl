@@ -208,7 +208,18 @@ if {$::env(CLOCK_GATE_SPLIT)} {
 }
 source flow/clock_slew.tcl
 repair_clock_slew 52 4
+# Leaf trim (CLOCK_LEAF_TRIM, off): on run 20's placement it narrowed the
+# estimated spread outside the capture group from 43.3 to 39.6 ps at SS; it
+# has not been routed
+if {$::env(CLOCK_LEAF_TRIM)} {
+  merge_small_leaves 3 18 40
+  global_connect
+  detailed_placement
+}
 balance_clock_leaves 3 13
+if {$::env(CLOCK_LEAF_TRIM)} {
+  speed_late_leaves 8 3
+}
 
 # Scan chains by clock leaf
 source flow/scan_reorder.tcl
