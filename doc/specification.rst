@@ -432,7 +432,8 @@ Layer  Width (um)  Pitch (um)  Role
 =====  ==========  ==========  ======================================================================
 M1     0.018       0.54        Rails along the cell rows
 M2     0.018       0.54        Rails over the M1 rails, joined to them by one V1 cut every 0.54 um
-M5     0.12        5.4         Straps over the core and across every macro, down to its M4 pins
+M5     0.12        2.7         Straps over the core and across every macro, down to its M4 pins
+                               (5.4 um up to release 1.2)
 M6     0.288       5.4         Straps
 M7     0.544       10.8        Straps
 M8     1.6         5.4         Mesh
@@ -446,6 +447,12 @@ run 13 had M8 and M9 straps every 10.8 um, and no second pair over the buffer al
 where the nearest pads caught one M9 strap each (run 13). The 5.4 um pitch puts two or three straps of each rail
 under every pad and halves the mesh resistance. On the layout of run 13 it lowered the drop to 1.53% on ``VDD``
 and 1.73% on ``VSS`` (run 14).
+
+From commit 8b82198 the M5 straps of each net repeat every 2.7 um. Release 1.2's worst static drop lay at the
+west end of rows beside ``u_buffer_ram_2``, under a cluster of clock buffers, where the nearest M5 straps miss the
+rails by 0.14 um and the rails ran 5.1 um to the next pair. With the grid rebuilt on run 20's layout, straps every
+2.7 um gave 1.18% on ``VDD`` and 0.84% on ``VSS`` against 1.70% and 1.69% (runs/r21_hold_grid.rst, section 2); a
+layout built with them has not yet been signed off.
 
 The M1 and M2 rails meet through one V1 cut every 0.54 um. Up to release 1.1 they met through a cut every 54 nm,
 the pitch's default, which made 4.1 million V1 cuts: nine tenths of the V1 shapes that the detailed router loads,
@@ -599,19 +606,25 @@ Layout adds cells that synthesis does not count. The plan budgeted about 16,000 
 1,944 macro inputs need 50 ps of hold at every corner and could take up to five delay cells each (up to 9,700),
 scan shift hold repair was taken at about one cell for every four flops (about 5,000), and the clock tree at about
 1,200 buffers. Run 15 grew from 94,062 synthesized cells to 108,776 after the clock tree, about 14,700 cells,
-with 9,070 hold cells at the tree. These have not been classed yet, so the hold cells of run 14 are compared with
-the plan below, classed by the first endpoint behind them.
+with 9,070 hold cells at the tree. The hold cells of release 1.2 (run 20, 8,859 at the tree, all ``BUFx2``) are
+classed below by the first endpoint behind them (``make hold-classes``, runs/r21_hold_grid.rst, section 1), beside
+run 14 and the plan, and beside the delay-cell repair of commit 8b82198 (run 21, build A, not a release).
 
-===============================================  ===============  ======
-Hold cells                                       Plan             Run 14
-===============================================  ===============  ======
-Macro inputs                                     up to 9,700      576
-Scan shift (``SI`` pins)                         about 5,000      482
-Upstream delay line                              not budgeted     2,948
-Register inputs, input port paths included       not budgeted     3,526
-Through logic                                    not budgeted     1,779
-Total                                            about 14,700     9,311
-===============================================  ===============  ======
+===============================================  ===============  ======  ======  ===========
+Hold cells                                       Plan             Run 14  Run 20  Run 21 (A)
+===============================================  ===============  ======  ======  ===========
+Macro inputs                                     up to 9,700      576     1,462   1,726
+Scan shift (``SI`` pins)                         about 5,000      482     718     615
+Upstream delay line                              not budgeted     2,948   2,092   764
+Register inputs, input port paths included       not budgeted     3,526   1,725   822
+Through logic                                    not budgeted     1,779   2,862   49
+Total                                            about 14,700     9,311   8,859   3,976
+===============================================  ===============  ======  ======  ===========
+
+In run 20, 2,786 of the cells in front of logic stood before the test multiplexers of the macro inputs, so the
+macros' 50 ps of hold called for 4,324 cells, and 78% of the cells sit on paths whose launch and capture clock
+paths part at H-tree levels 0 to 4. Run 21 gives each macro input with a hold miss one ``HB4xp67`` delay cell at
+its pin and repairs the rest with ``HB4xp67`` cells (one per path).
 
 The rest of the growth is the port buffers (2,145 in run 15), the clock tree with its clones, and the buffers of
 electrical and setup repair.

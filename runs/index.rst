@@ -178,6 +178,23 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
 20   0e0f37e     release run      24              +12.2    0        +2.0    n/a       0      n/a        n/a
                  (same layout,
                  --release)
+21   8b82198     clock tree       24              +0.8     0        +3.6    n/a       n/a    103,376    17,351
+                 (trial on run
+                 20's placement;
+                 delay cells)
+21   763c465     clock tree       24              -1.6     n/a      +3.9    n/a       n/a    103,062    n/a
+                 (trial; leaf
+                 trim)
+21   8b82198     clock tree       24              +0.8     0        +3.6    n/a       n/a    103,376    17,351
+                 (build A)
+21   69c5a06     global route     24              -5.2     -18.8    -0.8    0         n/a    104,500    17,673
+                 (build A)
+21   69c5a06     detailed route   24              -40.1    n/a      -3.9    n/a       0      n/a        n/a
+                 (build A;
+                 extracted;
+                 peak 32.5 GB)
+21   69c5a06     ECO round 1      24              +3.3     n/a      +2.1    n/a       0      n/a        n/a
+                 (build A)
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.
@@ -209,3 +226,5 @@ The area is the placed standard-cell area without taps and macros. The records f
 * Run 20 (routing memory traced to the power grid's V1 arrays, trials of the route stage, and release 1.2: one
   ``make signoff`` of one commit from an empty build folder, and a second build of the same commit equal to it at
   every stage): ``r20_release.rst``
+* Run 21 (hold cells of release 1.2 classed by cause, delay cells for hold, the static drop traced and grid trials,
+  a leaf trim trial, and a candidate build through the ECO): ``r21_hold_grid.rst``

@@ -32,6 +32,12 @@ runs/signoff.csv), then ended in SIGNOFF PASS with 29 checks passed, the lock an
 release 1.2. Releases 1.0 (run 17, runs/r17_release.rst) and 1.1 (run 19, runs/r19_release.rst) stay described as
 they were built. The views for chip integration (doc/integration.rst) were built from run 20's final layout.
 
+**The flow at the head of main is not signed off.** Since release 1.2 it repairs hold with `HB4xp67` delay cells,
+one at each macro input first, and builds M5 straps every 2.7 um (commits 8b82198 and 69c5a06; run 21,
+runs/r21_hold_grid.rst). A candidate build of it went from synthesis through the ECO with 3,976 hold cells at the
+clock tree (release 1.2: 8,859) and 0 route markers, but ended the ECO with +3.3 ps of setup at SS (release 1.2:
++12.2 ps), and it has no sign-off verdict. To rebuild release 1.2, check out 38d7270.
+
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in runs/index.rst. The figures of run 20 come from the
@@ -100,15 +106,21 @@ to 20, runs/r18_rebuild.rst, runs/r19_release.rst and runs/r20_release.rst):
 Open, each with its figure in runs/r20_release.rst, runs/r19_release.rst, runs/r18_rebuild.rst or
 runs/r17_release.rst:
 
-- The sparser V1 cuts raised the static IR drop from 1.59% to 1.70% on VDD and from 1.40% to 1.69% on VSS (limit
-  2%), more than the rail resistance between cuts explains; the cause, and a pitch that would keep the drop and
-  most of the memory saving, were not traced.
+- Release 1.2's static IR drop (1.70% on VDD, 1.69% on VSS, limit 2%) peaks under a cluster of clock buffers at the
+  west end of rows beside a buffer memory, where the M5 straps miss the rails and the rails run 5.1 um to the next
+  pair (run 21, section 2). M5 straps every 2.7 um gave 1.18% and 0.84% with the grid rebuilt on run 20's layout;
+  a layout built with them has not been signed off, and why 54 nm and 108 nm V1 pitches differ was not traced.
+- Hold cells classed by cause (`make hold-classes`, run 21, section 1): 4,324 of release 1.2's 8,859 served the
+  macros' 50 ps of hold, and 78% lie on paths whose clock paths part at H-tree levels 0 to 4. The delay-cell
+  repair of run 21 takes 3,976 at the tree; its candidate build lost 35 ps more setup than release 1.2 between the
+  global route estimate and the extraction (ECO: +3.3 ps against +12.2 ps), cause not traced.
 - Hold at FF signs off at +2.0 ps, the ECO's own aim; the hold passes stop there, not at a larger margin.
 - The ECO's second round (buffers and sizes, with a detailed route) made hold worse on its own estimate and its
   route stopped on `DRT-1231` when tried on run 18's layout; runs 19 and 20 did not need it, and it is not fixed.
-- The clock tree spreads 62.1 ps over all registers at SS in releases 1.1 and 1.2 (50.1 ps in release 1.0),
-  against the plan's aim of about 30 ps; the `tm_*` branches, now left ahead of the mean, widen it by
-  construction.
+- The clock tree spreads 62.1 ps over all registers at SS in releases 1.1 and 1.2 (50.1 ps in release 1.0; 62.7 ps
+  in run 21's candidate), against the plan's aim of about 30 ps; the `tm_*` branches, now left ahead of the mean,
+  widen it by construction. Outside that group run 20 spreads 52.9 ps, between leaf nets; a leaf trim trial
+  (`CLOCK_LEAF_TRIM`, off) narrowed the clock tree stage's estimate from 43.3 to 39.6 ps only (run 21, section 4).
 - Both SRAM macros have typical views only, so the paths through them, the IR drop and the power are estimates.
 - The `shift` timing models carry the setup and hold of `test_scan_en`, which every sign-off mode holds, so
   sign-off has not judged them. The hold models' transition tables are those of the latest path. The resolved
@@ -168,8 +180,12 @@ the earliest clock to output by up to 28.4 ps (SS) and 15.2 ps (FF).
 `make power-groups` passes (runs/r20_release.rst, section 8). `make model-arcs` prints the integration notes' table of
 the `func` models' worst arcs by interface from the figures of `make compare-model`, and `make ref-offset` measures how
 far the register that the resolved constraint files count their budgets from lies from the mean clock arrival, in
-each mode at SS and FF; both stop on a missing file or a line they cannot read. doc/bist.rst gives the BIST sequence
-for chip integration.
+each mode at SS and FF; both stop on a missing file or a line they cannot read. `make hold-classes
+[HOLD_STAGE=cts] [HOLD_SPEF=file]` classes the hold cells of a stage database by the first endpoint behind them and
+writes the terms of each FF hold path and every register's clock arrival (runs/r21_hold_grid.rst, section 1), and
+`make grid-trial GRID_TRIAL_IN=... GRID_TRIAL_OUT=...` rebuilds a finished layout's power grid with the grid
+settings given, for a static drop trial with `signoff run --only ir` (section 2); both stop on a missing input, as
+tried once each. doc/bist.rst gives the BIST sequence for chip integration.
 `make stage-checksums` writes the SHA-256 of every stage database of a build (the GDS without its time stamps),
 and `make compare-builds OTHER_CHECKSUMS=file` compares them stage by stage with another build's, so that a
 rebuild can be shown to equal the layout it repeats (`test-compare-builds` plants a changed checksum).
