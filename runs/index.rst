@@ -195,6 +195,9 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
                  peak 32.5 GB)
 21   69c5a06     ECO round 1      24              +3.3     n/a      +2.1    n/a       0      n/a        n/a
                  (build A)
+21   69c5a06     sign-off run     24              +3.3     0        +2.1    n/a       0      n/a        n/a
+                 (build A; not
+                 a release)
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.

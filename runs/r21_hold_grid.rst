@@ -4,7 +4,8 @@ Run 21: hold cells by cause, delay cells for hold, and the static drop
 
 This run classes the hold cells of release 1.2 (run 20) by cause, traces the static drop that release 1.2 raised,
 tries two changes of the hold repair and one of the power grid on run 20's databases, and builds the result as a
-candidate (build A) from synthesis through detailed routing, the ECO and the sign-off run. It is not a release:
+candidate (build A) from synthesis through detailed routing, the ECO and the sign-off run, which passed. It is
+not a release:
 no second build and no release run were made, and the clock tree's spread is not yet narrowed. Every figure below
 was read off the files named with it; times are those of this machine with other runs beside them.
 
@@ -188,12 +189,32 @@ Clock tree, FF spread              40.8 ps            42.3 ps
 Setup at SS lost 35 ps more than in run 20 between the global route estimate and the extraction, at the write
 data registers of the buffer memories, and the ECO's swaps left +3.3 ps: below the +12 ps of release 1.2. The
 cause was not traced in this run; the denser M5 straps (which take M5 tracks over the memories' pin side) and the
-delay cells' slower transitions are the first suspects. The sign-off run of this build was running when the
-record was written; its outcome is not part of this record.
+delay cells' slower transitions are the first suspects. The sign-off run of ``make signoff`` (``signoff run signoff/chilaw_mtu.toml -j 10 --record``, from 14:40 to
+15:14) ended in SIGNOFF PASS with 27 checks passed (the lock had nothing to compare in that clone):
+
+=================================  =================  ================================
+Sign-off figure                    Run 20 (rel. 1.2)  Run 21, build A
+=================================  =================  ================================
+Setup, SS / TT / FF                +12.2 ps / n/a /   +3.3 / +92.1 / +137.1 ps
+                                   +140.1 ps
+Hold, FF / TT / SS                 +2.0 / +7.8 /      +2.1 / +7.8 / +16.0 ps
+                                   +15.8 ps
+Static drop, VDD / VSS             1.70% / 1.69%      1.18% / 0.85%
+Power (workload, TT)               200.8 mW           199.6 mW (clock 31.6, sequential
+                                                      52.0, combinational 21.9, macros
+                                                      94.1, leakage 2.2)
+Wire                               894,869 um         884,184 um
+Cell area                          17,908 um2         17,673 um2
+Port-register skew, SS             31.6 ps            31.6 ps
+Worst clock slew, TT               40.3 ps            39.8 ps
+=================================  =================  ================================
+
+The build's ``runs/signoff.csv`` line stays in its clone: this layout is a candidate, not a release.
 
 6 Open after this run
 =====================
 
 - Section 2 of the job (clock spread at most 35 ps): not met; one trial (section 4), not routed.
 - Setup after the ECO +3.3 ps in build A against +12.2 ps in release 1.2 (section 5), cause not traced.
-- Power, the ECO's hold aim, the second build, the release run and the views were not done for this layout.
+- The power groups, the ECO's hold aim, the second build, the release run, the views and the model comparison
+  were not done for this layout.

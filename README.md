@@ -35,8 +35,9 @@ they were built. The views for chip integration (doc/integration.rst) were built
 **The flow at the head of main is not signed off.** Since release 1.2 it repairs hold with `HB4xp67` delay cells,
 one at each macro input first, and builds M5 straps every 2.7 um (commits 8b82198 and 69c5a06; run 21,
 runs/r21_hold_grid.rst). A candidate build of it went from synthesis through the ECO with 3,976 hold cells at the
-clock tree (release 1.2: 8,859) and 0 route markers, but ended the ECO with +3.3 ps of setup at SS (release 1.2:
-+12.2 ps), and it has no sign-off verdict. To rebuild release 1.2, check out 38d7270.
+clock tree (release 1.2: 8,859) and 0 route markers, and its sign-off run passed (setup +3.3 ps at SS against
+release 1.2's +12.2 ps, hold +2.1 ps at FF, static drop 1.18% and 0.85%, 199.6 mW); it had no second build and no
+release run. To rebuild release 1.2, check out 38d7270.
 
 ## Targets and results
 
