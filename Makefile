@@ -98,7 +98,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMP_DIR)/cts.sha $(FAST_LIBS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/8_cts.log
 
 grt: $(BUILD_DIR)/grt.odb
-STAMP_grt := THREADS=$(THREADS) -- flow/global_route.tcl $(STAGE_SCRIPTS)
+STAMP_grt := THREADS=$(THREADS) CLOCK_LEAF_TRIM=$(CLOCK_LEAF_TRIM) -- flow/global_route.tcl flow/clock_slew.tcl $(STAGE_SCRIPTS)
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb $(STAMP_DIR)/grt.sha
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/9_global_route.log
 
@@ -150,9 +150,12 @@ export ECO_ROUNDS
 ECO_SETUP_MARGIN := 15
 ECO_HOLD_MARGIN  := 8
 # The first round swaps flavours only and keeps every wire, so its timing is
-# that of the final layout, and a small margin covers only the sign-off
-# extraction's difference (0.6 ps or less in run 15).
-ECO_VT_SETUP_MARGIN := 3
+# that of the final layout, and the sign-off extraction differs from it by
+# 0.6 ps or less (run 15). The setup margin is the sign-off aim of +12 ps with
+# 2 ps beside it: at 3 ps, candidate build A (run 21) signed off at +3.3 ps
+# after 6 swaps to SL; at 14 ps the round swapped 12 cells and read +15.1 ps on
+# that layout.
+ECO_VT_SETUP_MARGIN := 14
 ECO_VT_HOLD_MARGIN  := 2
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_VT_SETUP_MARGIN ECO_VT_HOLD_MARGIN
 STAMP_eco := ECO_HOLD=$(ECO_HOLD) ECO_ROUNDS=$(ECO_ROUNDS) ROUTE_THREADS=$(ROUTE_THREADS) \

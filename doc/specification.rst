@@ -510,11 +510,34 @@ Slew splits    A net that drives buffers or clones and whose slowest load sees m
                The loads of a split net are divided into two groups with a ``BUFx12f`` each, and a single load
                gets a ``BUFx16f`` repeater. This runs for up to four rounds. Nets that drive registers stay as
                built.
+Leaf merge     The registers of a leaf net with at most three of them move to the nearest leaf net within
+               40 um of the same clock gate's clones (or, for an ungated leaf buffer, of the ungated leaf
+               buffers) that drives fewer than 18, and a leaf cell left without load goes, with each buffer above
+               it that then drives nothing. Leaves with a ``tm_*`` input register stay as built.
 Leaf balance   A net one level above the leaf buffers and clones whose registers' mean arrival lies more than
                13 ps ahead of the 98th percentile of those means gets a ``BUFx12f`` at its head, in up to three
                rounds. Nets that clock a register of a ``tm_*`` input are left as built, because the hold check
                of those inputs takes the register's clock late against the reference pin's early.
+Leaf speed-up  A leaf cell whose registers' mean arrival lies more than 8 ps after the median leaf takes the
+               next size, up to ``BUFx16f`` or ``ICGx5``, in up to three rounds.
+Routed trim    In the global route stage, on the routed estimate and ahead of its repairs: a leaf cell more
+               than 6 ps after the median leaf takes the next size, one more than 20 ps before it gets a
+               ``BUFx4`` in front of its clock input, and the design is routed again. One round.
 =============  =================================================================================================
+
+Leaf merge, leaf speed-up and the routed trim are the leaf trim (``CLOCK_LEAF_TRIM``). On candidate build A of
+run 21, the earliest registers of the extracted final layout sat on leaves of one to seven registers, whose light
+load makes the leaf cell fast, and the latest on clock gate clones of 16 registers; the global route's estimate
+of each register's arrival followed the extracted one more closely than the placement estimate did (standard
+deviation of the difference 3.4 ps against 4.4 ps). A delay buffer in front of each leaf more than 10 ps early,
+tried in the clock tree stage on the placement estimate, widened the estimated spread outside the capture group
+from 39.6 to 47.3 ps, because one buffer moved a leaf by more than its lead (run 22); it is not in the flow.
+
+The capture group: the registers on the clock leaf nets of the registers behind the ``tm_*`` input pins are
+clocked ahead of the rest on purpose, because those leaves and the branches above them keep the arrival that the
+tree builder gives them (the leaf balance above, and section 8.3). The project's clock tree report measures their
+spread and that of every other register apart (``capture_skew_ps`` and ``rest_skew_ps``); the aim of 35 ps at SS
+on the extracted final layout applies to the rest.
 
 The clones are kept off the clock while the tree is built, because the tree builder took clock gates for the sinks
 of a tree of their own, and the gated registers then arrived in steps of about 18 ps (run 12). The 52 ps target

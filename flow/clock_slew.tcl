@@ -233,21 +233,34 @@ proc clock_register_arrivals {net} {
   return $arrivals
 }
 
-# Registers that capture a traffic manager input from its port buffer
+# Registers that capture a traffic manager input from its port buffer, and
+# after the hold repair through its hold cells
+proc port_capture_walk {net depth registers} {
+  if {$depth > 4} {
+    return $registers
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      dict set registers [$inst getName] 1
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        set registers [port_capture_walk $next [expr {$depth + 1}] $registers]
+      }
+    }
+  }
+  return $registers
+}
+
 proc port_capture_registers {pattern} {
   set registers [dict create]
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || ![string match $pattern [$bterm getName]]} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-      set output [[$iterm getInst] getFirstOutput]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-      foreach load [[$output getNet] getITerms] {
-        set inst [$load getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-          dict set registers [$inst getName] 1
-        }
-      }
-    }
+    if {[$bterm getNet] eq "NULL"} continue
+    set registers [port_capture_walk [$bterm getNet] 0 $registers]
   }
   return $registers
 }
@@ -521,4 +534,86 @@ proc speed_late_leaves {tolerance rounds} {
     }
     detailed_placement
   }
+}
+
+# Leaf trim again on the global route's parasitics (global_route.tcl, with
+# CLOCK_LEAF_TRIM), ahead of the stage's repairs. On candidate build A (run 21), the register arrivals of the global
+# route's estimate followed the extracted final layout more closely than the
+# clock tree stage's placement estimate did (correlation 0.86 against 0.77,
+# standard deviation of the difference 3.4 ps against 4.4 ps, registers
+# outside the capture group). Leaf cells whose registers' mean arrival at SS
+# lies more than late_tolerance ps after the median leaf take the next size;
+# those more than early_tolerance ps before it get a BUFx4 in front of their
+# clock input, which drives that pin alone and added 28 ps or more on the
+# global route's estimate (trial of run 22), so that only leaves further
+# ahead than that get one. One round, after which the caller routes the
+# design again.
+proc trim_leaves_routed {late_tolerance early_tolerance} {
+  set block [ord::get_db_block]
+  set pad [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set sizes {
+    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  }
+  set early_registers [port_capture_registers tm_*]
+  set means {}
+  foreach leaf [clock_leaf_nets] {
+    lassign $leaf net inst registers
+    set kept 0
+    foreach iterm $registers {
+      if {[dict exists $early_registers [[$iterm getInst] getName]]} {
+        set kept 1
+      }
+    }
+    if {$kept} continue
+    set arrivals [clock_register_arrivals $net]
+    if {![llength $arrivals]} continue
+    set sum 0.0
+    foreach arrival $arrivals {
+      set sum [expr {$sum + $arrival}]
+    }
+    lappend means [list $inst [expr {$sum / [llength $arrivals]}]]
+  }
+  set sorted [lsort -real -index 1 $means]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+  set low [lindex $sorted 0 1]
+  set high [lindex $sorted end 1]
+  set resized 0
+  set added 0
+  set index 0
+  foreach entry $means {
+    lassign $entry inst mean
+    if {$mean - $median > $late_tolerance} {
+      set name [[$inst getMaster] getName]
+      foreach list $sizes {
+        set position [lsearch -exact $list $name]
+        if {$position >= 0 && $position < [llength $list] - 1} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $list [expr {$position + 1}]]]
+          incr resized
+          break
+        }
+      }
+    } elseif {$median - $mean > $early_tolerance} {
+      set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+      set parent [$input getNet]
+      set net [odb::dbNet_create $block clock_route_pad_net_$index]
+      $net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $pad clock_route_pad_buffer_$index]
+      incr index
+      $input disconnect
+      $input connect $net
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      lassign [$input getAvgXY] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  if {$resized || $added} {
+    global_connect
+    detailed_placement
+  }
+  puts [format "Routed leaf trim: %d leaves, means %.1f to %.1f ps, median %.1f ps, %d sized up, %d behind a delay buffer" \
+    [llength $means] $low $high $median $resized $added]
 }

@@ -208,9 +208,10 @@ if {$::env(CLOCK_GATE_SPLIT)} {
 }
 source flow/clock_slew.tcl
 repair_clock_slew 52 4
-# Leaf trim (CLOCK_LEAF_TRIM, off): on run 20's placement it narrowed the
-# estimated spread outside the capture group from 43.3 to 39.6 ps at SS; it
-# has not been routed
+# Leaf trim (CLOCK_LEAF_TRIM, flow/config.mk): on run 20's placement it
+# narrowed the estimated spread outside the capture group from 43.3 to 39.6 ps
+# at SS (run 21). The global route stage trims the leaves again on the routed
+# estimate.
 if {$::env(CLOCK_LEAF_TRIM)} {
   merge_small_leaves 3 18 40
   global_connect

@@ -24,6 +24,13 @@ set corners {slow fast}
 # Slew limit of every pin of the tree, from set_max_transition -clock_path
 set slew_limit 60.0
 
+# The capture group: every register on a clock leaf net that clocks the
+# register behind a tm_* input pin. The flow leaves those leaves and the
+# branches above them as the tree builder made them (specification, Clock
+# tree), so they are clocked ahead of the rest on purpose, and their arrival
+# is reported apart.
+set capture_group "the clock leaves of the tm_* input registers"
+
 set pending {}
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 if {[file exists $pending_file]} {
@@ -97,8 +104,8 @@ if {![info exists ::env(CLOCK_TREE_MODE)]} {
   # Summary
   set handle [open $report_dir/clock_tree_summary.txt w]
   set columns {mode corner pins worst_slew_ps over_limit no_slew latency_min_ps latency_mean_ps
-    latency_max_ps skew_ps port_skew_ps macro_offset_ps parasitics}
-  set format "%-6s %-6s %6s %14s %11s %8s %15s %16s %15s %8s %13s %16s %s"
+    latency_max_ps skew_ps rest_skew_ps capture_skew_ps port_skew_ps macro_offset_ps parasitics}
+  set format "%-6s %-6s %6s %14s %11s %8s %15s %16s %15s %8s %13s %16s %13s %16s %s"
   puts $handle [format $format {*}$columns]
   foreach result $results {
     set row {}
@@ -110,7 +117,9 @@ if {![info exists ::env(CLOCK_TREE_MODE)]} {
   puts $handle ""
   puts $handle "Slew limit $slew_limit ps at every pin of the tree. Latency is the late rising arrival at the"
   puts $handle "register clock pins. Skew is its spread over all registers and over the port registers. The"
-  puts $handle "macro offset is the largest distance of a macro clock pin from the registers' mean latency."
+  puts $handle "capture group is every register on $capture_group, clocked early on purpose;"
+  puts $handle "rest skew is the spread over every other register. The macro offset is the largest distance of a macro clock"
+  puts $handle "pin from the registers' mean latency."
   foreach line $failures {
     puts $handle "FAIL $line"
   }
@@ -526,6 +535,29 @@ if {![dict size $port_registers]} {
   fail "no port registers found behind the bus pins"
 }
 
+# Clock leaf nets of the registers behind the tm_* input pins
+set capture_leaves [dict create]
+foreach bterm [$block getBTerms] {
+  if {![string match tm_* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set register [port_register [$bterm getNet] in 0]
+  if {$register eq ""} continue
+  set clock_pin [$register findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    dict set capture_leaves [[$clock_pin getNet] getName] 1
+  }
+}
+proc on_capture_leaf {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    return 0
+  }
+  return [dict exists $::capture_leaves [[$clock_pin getNet] getName]]
+}
+
 # ------------------------------------------------------------------------------
 # Figures
 # ------------------------------------------------------------------------------
@@ -545,6 +577,8 @@ proc spread {values} {
 set all_latency {}
 set port_latency {}
 set macro_latency {}
+set capture_latency {}
+set rest_latency {}
 dict for {name arrival} $latency {
   lassign [dict get $sinks $name] kind pin inst
   if {$kind eq "macro"} {
@@ -552,6 +586,11 @@ dict for {name arrival} $latency {
     continue
   }
   lappend all_latency $arrival
+  if {[on_capture_leaf $inst]} {
+    lappend capture_latency $arrival
+  } else {
+    lappend rest_latency $arrival
+  }
   if {[dict exists $port_registers $inst]} {
     lappend port_latency $arrival
   }
@@ -559,6 +598,11 @@ dict for {name arrival} $latency {
 lassign [spread $all_latency] low mean high skew count
 lassign [spread $port_latency] port_low port_mean port_high port_skew port_count
 lassign [spread $macro_latency] macro_low macro_mean macro_high macro_skew macro_count
+lassign [spread $capture_latency] capture_low capture_mean capture_high capture_skew capture_count
+lassign [spread $rest_latency] rest_low rest_mean rest_high rest_skew rest_count
+if {!$capture_count} {
+  fail "no register under $capture_group, the capture group measured apart"
+}
 set macro_offset -
 if {$macro_count && $count} {
   set macro_offset [expr {max(abs($macro_low - $mean), abs($macro_high - $mean))}]
@@ -587,6 +631,15 @@ set figures [list \
   latency_mean_ps       [ps $mean] \
   latency_max_ps        [ps $high] \
   skew_ps               [ps $skew] \
+  capture_registers     $capture_count \
+  capture_latency_min_ps [ps $capture_low] \
+  capture_latency_mean_ps [ps $capture_mean] \
+  capture_latency_max_ps [ps $capture_high] \
+  capture_skew_ps       [ps $capture_skew] \
+  rest_registers        $rest_count \
+  rest_latency_min_ps   [ps $rest_low] \
+  rest_latency_max_ps   [ps $rest_high] \
+  rest_skew_ps          [ps $rest_skew] \
   port_registers        $port_count \
   port_latency_min_ps   [ps $port_low] \
   port_latency_mean_ps  [ps $port_mean] \
@@ -653,8 +706,8 @@ foreach row [lrange $rows 0 4] {
 }
 puts [list RESULT mode $mode corner $corner pins [llength $tree_pins] worst_slew_ps [ps $worst] \
   over_limit $over no_slew $no_slew latency_min_ps [ps $low] latency_mean_ps [ps $mean] \
-  latency_max_ps [ps $high] skew_ps [ps $skew] port_skew_ps [ps $port_skew] \
-  macro_offset_ps [ps $macro_offset] parasitics $parasitics]
+  latency_max_ps [ps $high] skew_ps [ps $skew] rest_skew_ps [ps $rest_skew] \
+  capture_skew_ps [ps $capture_skew] port_skew_ps [ps $port_skew] macro_offset_ps [ps $macro_offset] parasitics $parasitics]
 
 if {[llength $failures] > 25} {
   puts "FAIL [expr {[llength $failures] - 25}] more misses, listed in $report_dir/clock_tree_${mode}_$corner.txt"
