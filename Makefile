@@ -98,7 +98,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMP_DIR)/cts.sha $(FAST_LIBS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/8_cts.log
 
 grt: $(BUILD_DIR)/grt.odb
-STAMP_grt := THREADS=$(THREADS) CLOCK_LEAF_TRIM=$(CLOCK_LEAF_TRIM) -- flow/global_route.tcl flow/clock_slew.tcl $(STAGE_SCRIPTS)
+STAMP_grt := THREADS=$(THREADS) -- flow/global_route.tcl $(STAGE_SCRIPTS)
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb $(STAMP_DIR)/grt.sha
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/9_global_route.log
 

@@ -520,18 +520,16 @@ Leaf balance   A net one level above the leaf buffers and clones whose registers
                of those inputs takes the register's clock late against the reference pin's early.
 Leaf speed-up  A leaf cell whose registers' mean arrival lies more than 8 ps after the median leaf takes the
                next size, up to ``BUFx16f`` or ``ICGx5``, in up to three rounds.
-Routed trim    In the global route stage, on the routed estimate and ahead of its repairs: a leaf cell more
-               than 6 ps after the median leaf takes the next size, one more than 20 ps before it gets a
-               ``BUFx4`` in front of its clock input, and the design is routed again. One round.
 =============  =================================================================================================
 
-Leaf merge, leaf speed-up and the routed trim are the leaf trim (``CLOCK_LEAF_TRIM``). On candidate build A of
-run 21, the earliest registers of the extracted final layout sat on leaves of one to seven registers, whose light
-load makes the leaf cell fast, and the latest on clock gate clones of 16 registers; the global route's estimate
-of each register's arrival followed the extracted one more closely than the placement estimate did (standard
-deviation of the difference 3.4 ps against 4.4 ps). A delay buffer in front of each leaf more than 10 ps early,
-tried in the clock tree stage on the placement estimate, widened the estimated spread outside the capture group
-from 39.6 to 47.3 ps, because one buffer moved a leaf by more than its lead (run 22); it is not in the flow.
+Leaf merge and leaf speed-up are the leaf trim (``CLOCK_LEAF_TRIM``). On candidate build A of run 21, the
+earliest registers of the extracted final layout sat on leaves of one to seven registers, whose light load makes
+the leaf cell fast, and the latest on clock gate clones of 16 registers. Two further steps were tried and left
+out (run 22): a delay buffer in front of each leaf more than 10 ps early, in the clock tree stage, widened the
+estimated spread outside the capture group from 39.6 to 47.3 ps, because one buffer moved a leaf by more than its
+lead; the same trim again on the global route's estimate (sizes for late leaves, a delay buffer for leaves more
+than 20 ps early) widened that estimate's spread from 42.9 to 48.5 ps, because a larger leaf cell loads the net
+that also drives its siblings.
 
 The capture group: the registers on the clock leaf nets of the registers behind the ``tm_*`` input pins are
 clocked ahead of the rest on purpose, because those leaves and the branches above them keep the arrival that the

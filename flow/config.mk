@@ -98,12 +98,11 @@ export FUNC_SDC         := constraints/chilaw_mtu_func.sdc constraints/chilaw_mt
 # Clones of each clock gate for clusters of 16 registers within 40 um (run 12)
 export CLOCK_GATE_SPLIT ?= 1
 
-# Leaf trim (flow/clock_slew.tcl): after the tree, registers of leaves with at
+# Leaf trim after the tree (flow/clock_slew.tcl): registers of leaves with at
 # most three of them join a neighbouring leaf of their gate, and late leaf
-# cells are sized up; at global route, late leaf cells are sized up again and
-# the earliest leaves get a delay buffer, on the routed estimate. On candidate
-# build A (run 21) the earliest registers of the extracted final layout sat on
-# leaves of one to seven registers and the latest on clock gate clones of 16.
+# cells are sized up. On candidate build A (run 21) the earliest registers of
+# the extracted final layout sat on leaves of one to seven registers and the
+# latest on clock gate clones of 16.
 export CLOCK_LEAF_TRIM ?= 1
 
 # Detailed routing of run 7 took 47.8 GB at its peak on 14 threads, and that

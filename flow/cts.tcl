@@ -210,8 +210,7 @@ source flow/clock_slew.tcl
 repair_clock_slew 52 4
 # Leaf trim (CLOCK_LEAF_TRIM, flow/config.mk): on run 20's placement it
 # narrowed the estimated spread outside the capture group from 43.3 to 39.6 ps
-# at SS (run 21). The global route stage trims the leaves again on the routed
-# estimate.
+# at SS (run 21).
 if {$::env(CLOCK_LEAF_TRIM)} {
   merge_small_leaves 3 18 40
   global_connect

@@ -22,22 +22,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Leaf trim on the routed estimate (CLOCK_LEAF_TRIM), ahead of the repairs,
-# and the whole design routed again. The resizer stops on EST-0104 after the
-# trim's edits unless the placement estimate is taken first (trials of run
-# 22: an incremental route, or a new route alone, did not clear it).
-if {$::env(CLOCK_LEAF_TRIM)} {
-  source flow/clock_slew.tcl
-  trim_leaves_routed 6 20
-  estimate_parasitics -placement
-  global_route \
-    -congestion_iterations 50 \
-    -congestion_report_file $report_dir/grt_congestion_trim.rpt
-  estimate_parasitics -global_routing
-  report_worst_slack -max
-  report_worst_slack -min
-}
-
 # ------------------------------------------------------------------------------
 # Timing repair on the routed estimate
 # ------------------------------------------------------------------------------
