@@ -30,6 +30,7 @@ RULES = [
     "registers     base name starts with DFF, SDF, ASYNC_DFF, DHL or DLL, or ICG off the clock list",
     "physical      base name DECAP, FILLER or TAPCELL, own row only if its power is not zero",
     "logic         every other cell",
+    "hold cells    logic cells named holdN or hold_macro_N (the flow's hold repair), shown apart as a part of logic",
 ]
 
 
@@ -167,6 +168,12 @@ def main():
     if absent:
         fail(f"{len(absent)} of {len(clock_cells)} clock cells are not in the power table")
 
+    # Hold cells of the flow's repair (repair_timing's holdN and the macro
+    # input delay cells hold_macro_N), reported as a part of the logic group
+    hold_name = re.compile(r"^hold(_macro_)?[0-9]+$")
+    hold_sum = [0.0, 0.0, 0.0, 0.0]
+    hold_count = 0
+
     groups = ["macros", "macro access", "clock tree", "registers", "physical", "logic"]
     sums = {group: [0.0, 0.0, 0.0, 0.0] for group in groups}
     counts = dict.fromkeys(groups, 0)
@@ -189,6 +196,9 @@ def main():
             group = "logic"
         counts[group] += 1
         sums[group] = [total + value for total, value in zip(sums[group], figures)]
+        if group == "logic" and hold_name.match(name):
+            hold_count += 1
+            hold_sum = [total + value for total, value in zip(hold_sum, figures)]
 
     physical_note = ""
     if sums["physical"][3] == 0.0:
@@ -213,6 +223,9 @@ def main():
           f"{total[0]:11.3f}{total[1]:11.3f}{total[2]:11.3f}{total[3]:11.3f}{100 * total[3] / reported['total']:8.1f}%")
     print(f"{'sign-off':<14}{'':>10}{reported['internal']:11.3f}{reported['switching']:11.3f}"
           f"{reported['leakage']:11.3f}{reported['total']:11.3f}")
+    internal, switching, leakage, hold_total = (value * 1e3 for value in hold_sum)
+    print(f"{'  hold cells':<14}{hold_count:>10}{internal:11.3f}{switching:11.3f}{leakage:11.3f}{hold_total:11.3f}"
+          f"{100 * hold_total / reported['total']:8.1f}%   (part of logic)")
     print()
     print("Rules")
     for rule in RULES:
