@@ -404,6 +404,7 @@ proc merge_small_leaves {max_registers max_load max_distance} {
   # Leaves by group, with their load, skipping those with capture registers
   set load [dict create]
   set by_group [dict create]
+  set reaches [dict create]
   foreach leaf $leaves {
     lassign $leaf net inst registers
     set kept 0
@@ -417,6 +418,18 @@ proc merge_small_leaves {max_registers max_load max_distance} {
     if {$group eq ""} continue
     dict set load [$net getName] [llength $registers]
     dict lappend by_group $group [list [$net getName] [$inst getName]]
+    # The leaf's reach: its farthest register from the leaf cell's output. A
+    # leaf takes no register beyond it, since a longer leaf wire costs slew
+    # that the placement estimate does not show (run 22: a leaf of 18
+    # registers over 42 x 24 um read 40 ps at the tree and 64 ps extracted).
+    lassign [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getAvgXY] \
+      found dx dy
+    set reach 0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found rx ry
+      set reach [expr {max($reach, abs($rx - $dx) + abs($ry - $dy))}]
+    }
+    dict set reaches [$net getName] $reach
   }
   set moved 0
   set removed 0
@@ -439,7 +452,7 @@ proc merge_small_leaves {max_registers max_load max_distance} {
         lassign [[$other_inst findITerm [expr {[string match ICG* [[$other_inst getMaster] getName]] ? "GCLK" : "Y"}]] getAvgXY] \
           found ox oy
         set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-        if {$distance > $max_distance * $dbu} continue
+        if {$distance > $max_distance * $dbu || $distance > [dict get $reaches $other_name]} continue
         if {$best eq "" || $distance < $best_distance} {
           set best $other
           set best_distance $distance
@@ -482,6 +495,51 @@ proc merge_small_leaves {max_registers max_load max_distance} {
     }
   }
   puts "Leaf merge: $moved registers moved from leaves of at most $max_registers, $removed clock cells removed"
+}
+
+# Leaf cells one size up, a round at a time, while a register of theirs sees
+# more than the target at SS on the placement estimate. The clone sizing and
+# the slew splits run before the leaf merge, which adds registers to leaves:
+# in run 22 a merged clone of 18 registers read 59.8 ps at the tree and 61.2 ps
+# extracted.
+proc size_slow_leaves {target rounds} {
+  set sizes {
+    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    set worst_left 0
+    foreach leaf [clock_leaf_nets] {
+      lassign $leaf net inst registers
+      set worst 0
+      foreach iterm $registers {
+        set worst [expr {max($worst, [clock_pin_slew $iterm])}]
+      }
+      if {$worst <= $target} continue
+      set name [[$inst getMaster] getName]
+      set done 0
+      foreach list $sizes {
+        set index [lsearch -exact $list $name]
+        if {$index >= 0 && $index < [llength $list] - 1} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $list [expr {$index + 1}]]]
+          incr resized
+          set done 1
+          break
+        }
+      }
+      if {!$done} {
+        set worst_left [expr {max($worst_left, $worst)}]
+        puts [format "Leaf slew: %s (%s) %.1f ps at its largest size" [$net getName] $name $worst]
+      }
+    }
+    puts [format "Leaf slew round %d: %d leaf cells sized up" $round $resized]
+    if {!$resized} {
+      break
+    }
+    detailed_placement
+  }
 }
 
 # Late leaf cells one size up, a round at a time, while their registers' mean

@@ -215,6 +215,7 @@ if {$::env(CLOCK_LEAF_TRIM)} {
   merge_small_leaves 3 18 40
   global_connect
   detailed_placement
+  size_slow_leaves 52 3
 }
 balance_clock_leaves 3 13
 if {$::env(CLOCK_LEAF_TRIM)} {
