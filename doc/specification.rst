@@ -297,9 +297,9 @@ frees ``test_scan_en``, so that the shift paths are repaired with the functional
 
 The scan chain definitions are traced from the final layout and list every flop with its stored polarity, which is
 the register value for every flop of the flow's netlist. The chains of the clock-gated netlist are given below.
-The hold cells on scan inputs were last classed in run 14; the scan shift simulation row is from run 20, the
-build of release 1.2, whose chains hold the same flops in a new order, from the scan reorder by first and nearest
-flop (run 18 record).
+The hold cells on scan inputs are those of run 22's candidate build A (not a release), classed by ``make hold-classes``
+(section 8.1); the scan shift simulation row is from run 20, the build of release 1.2, whose chains hold the same
+flops in a new order, from the scan reorder by first and nearest flop (run 18 record).
 
 ==============================================  ====================================================  ======
 Figure                                          Value                                                 Run
@@ -308,7 +308,8 @@ Flops                                           28,167                          
 Chain length                                    1,760 to 1,761 flops                                  run 15
 One load at 100 MHz                             17.6 us                                               run 15
 Clock leaf crossings on the chains              19,680 before the reorder, 2,948 after                run 15
-Hold cells on scan inputs after the tree        482 (6,792 with the earlier tree and no reorder)      run 14
+Hold cells on scan inputs after the tree        584 ``HB4xp67`` (482 ``BUFx2`` in run 14, 718 in      run 22
+                                                run 20)
 Scan shift simulation of the final netlist      Pass, every chain (1,825 shift edges)                 run 20
 ==============================================  ====================================================  ======
 
@@ -451,8 +452,9 @@ and 1.73% on ``VSS`` (run 14).
 From commit 8b82198 the M5 straps of each net repeat every 2.7 um. Release 1.2's worst static drop lay at the
 west end of rows beside ``u_buffer_ram_2``, under a cluster of clock buffers, where the nearest M5 straps miss the
 rails by 0.14 um and the rails ran 5.1 um to the next pair. With the grid rebuilt on run 20's layout, straps every
-2.7 um gave 1.18% on ``VDD`` and 0.84% on ``VSS`` against 1.70% and 1.69% (runs/r21_hold_grid.rst, section 2); a
-layout built with them has not yet been signed off.
+2.7 um gave 1.18% on ``VDD`` and 0.84% on ``VSS`` against 1.70% and 1.69% (runs/r21_hold_grid.rst, section 2); the
+sign-off run of run 22's candidate build A, a full layout built with them, read 1.18% and 0.85%. That layout is
+not a release: its own clock tree check failed (section 7.6).
 
 The M1 and M2 rails meet through one V1 cut every 0.54 um. Up to release 1.1 they met through a cut every 54 nm,
 the pitch's default, which made 4.1 million V1 cuts: nine tenths of the V1 shapes that the detailed router loads,
@@ -512,8 +514,11 @@ Slew splits    A net that drives buffers or clones and whose slowest load sees m
                built.
 Leaf merge     The registers of a leaf net with at most three of them move to the nearest leaf net within
                40 um of the same clock gate's clones (or, for an ungated leaf buffer, of the ungated leaf
-               buffers) that drives fewer than 18, and a leaf cell left without load goes, with each buffer above
-               it that then drives nothing. Leaves with a ``tm_*`` input register stay as built.
+               buffers) that drives fewer than 18 and whose own farthest register lies at least as far from its
+               cell, and a leaf cell left without load goes, with each buffer above it that then drives nothing.
+               Leaves with a ``tm_*`` input register stay as built.
+Leaf slew      A leaf cell whose registers see more than 52 ps after the merge takes the next size, up to
+               ``BUFx16f`` or ``ICGx5``, in up to three rounds.
 Leaf balance   A net one level above the leaf buffers and clones whose registers' mean arrival lies more than
                13 ps ahead of the 98th percentile of those means gets a ``BUFx12f`` at its head, in up to three
                rounds. Nets that clock a register of a ``tm_*`` input are left as built, because the hold check
@@ -522,7 +527,11 @@ Leaf speed-up  A leaf cell whose registers' mean arrival lies more than 8 ps aft
                next size, up to ``BUFx16f`` or ``ICGx5``, in up to three rounds.
 =============  =================================================================================================
 
-Leaf merge and leaf speed-up are the leaf trim (``CLOCK_LEAF_TRIM``). On candidate build A of run 21, the
+Leaf merge, leaf slew and leaf speed-up are the leaf trim (``CLOCK_LEAF_TRIM``). The reach rule of the merge and
+the leaf slew step came after run 22's candidate build A, whose merge put 18 registers on a clone that it did
+not size again (61.2 ps extracted) and on a buffer leaf whose merged registers lay 42 um out (64.2 ps extracted,
+40.3 ps on the tree stage's estimate); on that build's placement the changed merge moves 121 registers instead of
+370, and the changed tree has not been routed yet (runs/r22_release.rst, section 9). On candidate build A of run 21, the
 earliest registers of the extracted final layout sat on leaves of one to seven registers, whose light load makes
 the leaf cell fast, and the latest on clock gate clones of 16 registers. Two further steps were tried and left
 out (run 22): a delay buffer in front of each leaf more than 10 ps early, in the clock tree stage, widened the
@@ -564,7 +573,15 @@ Register latency, SS                       357.5 to 419.6 ps (62.1 ps)      Extr
 Register latency, FF                       225.7 to 266.6 ps (40.8 ps)      Extracted           run 20
 Spread at the port registers, SS           54.9 ps                          Extracted           run 20
 Worst slew at a pin of the tree, SS        56.9 ps, no pin over 60 ps       Extracted           run 20
+Register latency, SS                       352.6 to 414.1 ps (61.6 ps)      Extracted           run 22 (A)
+Spread outside the capture group, SS       50.6 ps (capture group 16.7 ps)  Extracted           run 22 (A)
+Register spread, FF                        41.5 ps (rest 36.6 ps)           Extracted           run 22 (A)
+Worst slew at a pin of the tree, SS        64.2 ps, 20 pins over 60 ps      Extracted           run 22 (A)
+Hold cells added at the tree               3,902                            Placement estimate  run 22 (A)
 =========================================  ===============================  ==================  ======
+
+Run 22 (A) is a candidate build of commit 95ec61d, not a release: its own clock tree check failed on the clock
+slew above.
 
 8 Budgets
 =========
@@ -629,23 +646,28 @@ scan shift hold repair was taken at about one cell for every four flops (about 5
 1,200 buffers. Run 15 grew from 94,062 synthesized cells to 108,776 after the clock tree, about 14,700 cells,
 with 9,070 hold cells at the tree. The hold cells of release 1.2 (run 20, 8,859 at the tree, all ``BUFx2``) are
 classed below by the first endpoint behind them (``make hold-classes``, runs/r21_hold_grid.rst, section 1), beside
-run 14 and the plan, and beside the delay-cell repair of commit 8b82198 (run 21, build A, not a release).
+run 14 and the plan, beside the delay-cell repair of commit 8b82198 (run 21, build A, not a release), and beside
+run 22's candidate build A (not a release), which adds the leaf trim of section 7.6 (runs/r22_release.rst,
+section 6).
 
-===============================================  ===============  ======  ======  ===========
-Hold cells                                       Plan             Run 14  Run 20  Run 21 (A)
-===============================================  ===============  ======  ======  ===========
-Macro inputs                                     up to 9,700      576     1,462   1,726
-Scan shift (``SI`` pins)                         about 5,000      482     718     615
-Upstream delay line                              not budgeted     2,948   2,092   764
-Register inputs, input port paths included       not budgeted     3,526   1,725   822
-Through logic                                    not budgeted     1,779   2,862   49
-Total                                            about 14,700     9,311   8,859   3,976
-===============================================  ===============  ======  ======  ===========
+===============================================  ===============  ======  ======  ===========  ======
+Hold cells                                       Plan             Run 14  Run 20  Run 21 (A)   Run 22
+===============================================  ===============  ======  ======  ===========  ======
+Macro inputs                                     up to 9,700      576     1,462   1,726        1,723
+Scan shift (``SI`` pins)                         about 5,000      482     718     615          584
+Upstream delay line                              not budgeted     2,948   2,092   764          752
+Register inputs, input port paths included       not budgeted     3,526   1,725   822          808
+Through logic                                    not budgeted     1,779   2,862   49           35
+Total                                            about 14,700     9,311   8,859   3,976        3,902
+===============================================  ===============  ======  ======  ===========  ======
 
 In run 20, 2,786 of the cells in front of logic stood before the test multiplexers of the macro inputs, so the
 macros' 50 ps of hold called for 4,324 cells, and 78% of the cells sit on paths whose launch and capture clock
-paths part at H-tree levels 0 to 4. Run 21 gives each macro input with a hold miss one ``HB4xp67`` delay cell at
-its pin and repairs the rest with ``HB4xp67`` cells (one per path).
+paths part at H-tree levels 0 to 4. From run 21 the flow gives each macro input with a hold miss one ``HB4xp67``
+delay cell at its pin and repairs the rest with ``HB4xp67`` cells (one per path). In run 22 the macros still take
+the most cells (1,723, now at their pins), 73% sit on paths that part at H-tree levels 0 to 4, and level 1 takes
+the most (965, 628 of them on the delay line); the mean skew of each large class lies within 3.4 ps of run 20's,
+so the cells fell with the delay cells, not with a tree that parts later.
 
 The rest of the growth is the port buffers (2,145 in run 15), the clock tree with its clones, and the buffers of
 electrical and setup repair.

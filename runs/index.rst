@@ -198,6 +198,33 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
 21   69c5a06     sign-off run     24              +3.3     0        +2.1    n/a       0      n/a        n/a
                  (build A; not
                  a release)
+22   95ec61d     clock tree       24              -1.6     -1.6     +3.9    n/a       n/a    103,062    17,302
+                 (two builds,
+                 equal; 3,902
+                 hold cells)
+22   95ec61d     global route     24              -4.4     -12.2    +0.3    0         n/a    104,182    17,627
+                 (two builds,
+                 equal)
+22   95ec61d     detailed route   24              -7.0     n/a      -3.3    n/a       0      n/a        n/a
+                 (two builds,
+                 equal;
+                 extracted;
+                 peak 32.5 GB)
+22   95ec61d     ECO round 1      24              +14.1    n/a      +2.0    n/a       0      n/a        n/a
+                 (two builds,
+                 equal to the
+                 GDS)
+22   95ec61d     sign-off run     24              +14.4    0        +2.0    n/a       0      n/a        n/a
+                 (build A; own
+                 clock tree
+                 check failed:
+                 not a release)
+22   d06eadf     clock tree       24              -1.4     -1.4     +3.7    n/a       n/a    103,304    17,344
+                 (trial on
+                 build A's
+                 placement)
+22   d06eadf     global route     24              -5.1     -13.5    +0.7    0         n/a    104,425    17,667
+                 (trial)
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.
@@ -231,3 +258,6 @@ The area is the placed standard-cell area without taps and macros. The records f
   every stage): ``r20_release.rst``
 * Run 21 (hold cells of release 1.2 classed by cause, delay cells for hold, the static drop traced and grid trials,
   a leaf trim trial, and a candidate build through the ECO): ``r21_hold_grid.rst``
+* Run 22 (clock tree trials, the ECO's setup aim, the capture group measured apart, and a release candidate built
+  twice, equal at every stage, whose own clock tree check failed on 20 clock pins; the leaf merge changed after
+  it): ``r22_release.rst``

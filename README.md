@@ -33,11 +33,17 @@ release 1.2. Releases 1.0 (run 17, runs/r17_release.rst) and 1.1 (run 19, runs/r
 they were built. The views for chip integration (doc/integration.rst) were built from run 20's final layout.
 
 **The flow at the head of main is not signed off.** Since release 1.2 it repairs hold with `HB4xp67` delay cells,
-one at each macro input first, and builds M5 straps every 2.7 um (commits 8b82198 and 69c5a06; run 21,
-runs/r21_hold_grid.rst). A candidate build of it went from synthesis through the ECO with 3,976 hold cells at the
-clock tree (release 1.2: 8,859) and 0 route markers, and its sign-off run passed (setup +3.3 ps at SS against
-release 1.2's +12.2 ps, hold +2.1 ps at FF, static drop 1.18% and 0.85%, 199.6 mW); it had no second build and no
-release run. To rebuild release 1.2, check out 38d7270.
+one at each macro input first, builds M5 straps every 2.7 um (commits 8b82198 and 69c5a06; run 21,
+runs/r21_hold_grid.rst), trims the clock leaves (`CLOCK_LEAF_TRIM`), measures the `tm_*` capture group apart in the
+clock tree report, and aims the ECO's setup swaps at +14 ps (commits 763c465, 36b1523 and 3fc2bc1; run 22,
+runs/r22_release.rst). Two builds of commit 95ec61d from empty folders wrote identical databases at every stage
+from the synthesis netlist to the GDS, and build A's `make signoff` ran a sign-off run that ended in SIGNOFF PASS
+(27 checks: setup +14.4 ps at SS, hold +2.0 ps at FF, worst slew 253.9 ps, static drop 1.18% and 0.85%, 198.5 mW,
+3,902 hold cells at the tree against release 1.2's 8,859). Its own clock tree check failed: 20 register clock
+pins read 60.0 to 64.2 ps of clock slew at SS, over the 60 ps limit, on two leaves to which the leaf merge had
+added registers. That build is therefore not a release, and no release 1.3 was made. Commit d06eadf keeps each
+merged leaf within its own reach and sizes leaf cells again for slew after the merge; it has been judged at the
+tree and global route stages only (run 22, section 9). To rebuild release 1.2, check out 38d7270.
 
 ## Targets and results
 
@@ -104,24 +110,29 @@ to 20, runs/r18_rebuild.rst, runs/r19_release.rst and runs/r20_release.rst):
   runs 19 and 20 (run 17: 3.3 ps after it), measured by `make ref-offset`; the integration notes' table of the
   models' worst arcs is drawn by `make model-arcs` from run 20's models (it was run 17's).
 
-Open, each with its figure in runs/r20_release.rst, runs/r19_release.rst, runs/r18_rebuild.rst or
-runs/r17_release.rst:
+Open, each with its figure in runs/r22_release.rst, runs/r21_hold_grid.rst, runs/r20_release.rst,
+runs/r19_release.rst, runs/r18_rebuild.rst or runs/r17_release.rst:
 
-- Release 1.2's static IR drop (1.70% on VDD, 1.69% on VSS, limit 2%) peaks under a cluster of clock buffers at the
-  west end of rows beside a buffer memory, where the M5 straps miss the rails and the rails run 5.1 um to the next
-  pair (run 21, section 2). M5 straps every 2.7 um gave 1.18% and 0.84% with the grid rebuilt on run 20's layout;
-  a layout built with them has not been signed off, and why 54 nm and 108 nm V1 pitches differ was not traced.
-- Hold cells classed by cause (`make hold-classes`, run 21, section 1): 4,324 of release 1.2's 8,859 served the
-  macros' 50 ps of hold, and 78% lie on paths whose clock paths part at H-tree levels 0 to 4. The delay-cell
-  repair of run 21 takes 3,976 at the tree; its candidate build lost 35 ps more setup than release 1.2 between the
-  global route estimate and the extraction (ECO: +3.3 ps against +12.2 ps), cause not traced.
-- Hold at FF signs off at +2.0 ps, the ECO's own aim; the hold passes stop there, not at a larger margin.
+- Release 1.3 (run 22): the candidate of commit 95ec61d passed its sign-off run but failed the own clock tree
+  check on 20 clock pins at SS (64.2 ps worst against 60 ps; release 1.2: 56.9 ps), after the leaf merge put 18
+  registers on a clock gate clone whose size it did not check again and on a buffer leaf whose merged registers
+  lay 42 um out. The changed merge of commit d06eadf has no routed build yet.
+- Clock spread (aim at most 35 ps at SS over the registers outside the `tm_*` capture group): 50.6 ps on
+  candidate build A of run 22 (capture group 16.7 ps; all registers 61.6 ps, release 1.2 62.1 ps), after three
+  attempts (run 22, section 2); the leaf trim narrows the tree stage's estimate, and the routed leaf wires widen
+  it again, most at the latest clock gate clones, already `ICGx5`.
+- Power (aim below 195 mW): 198.5 mW on candidate build A of run 22 (release 1.2: 200.8 mW); the hold cells fell
+  from 2.205 to 0.767 mW, and the macros with their access take 94.1 mW that the workload fixes.
+- Release 1.2's static IR drop (1.70% on VDD, 1.69% on VSS, limit 2%) peaks under a cluster of clock buffers
+  beside a buffer memory where the M5 straps miss the rails (run 21, section 2). With M5 straps every 2.7 um the
+  sign-off run of run 22's candidate read 1.18% and 0.85%; that layout is not a release. Why 54 nm and 108 nm V1
+  pitches differ was not traced.
+- Hold cells classed by cause (`make hold-classes`): 8,859 in release 1.2, 3,902 at the tree of run 22's
+  candidate (macros 1,723, delay line 752, register inputs 808, scan 584, through logic 35; run 22, section 6).
+- Hold at FF signs off at +2.0 ps, the ECO's own aim; on run 22's candidate the extraction read -3.3 ps before
+  the swaps (release 1.2: -3.6 ps), and a higher aim was not tried.
 - The ECO's second round (buffers and sizes, with a detailed route) made hold worse on its own estimate and its
-  route stopped on `DRT-1231` when tried on run 18's layout; runs 19 and 20 did not need it, and it is not fixed.
-- The clock tree spreads 62.1 ps over all registers at SS in releases 1.1 and 1.2 (50.1 ps in release 1.0; 62.7 ps
-  in run 21's candidate), against the plan's aim of about 30 ps; the `tm_*` branches, now left ahead of the mean,
-  widen it by construction. Outside that group run 20 spreads 52.9 ps, between leaf nets; a leaf trim trial
-  (`CLOCK_LEAF_TRIM`, off) narrowed the clock tree stage's estimate from 43.3 to 39.6 ps only (run 21, section 4).
+  route stopped on `DRT-1231` when tried on run 18's layout; runs 19 to 22 did not need it, and it is not fixed.
 - Both SRAM macros have typical views only, so the paths through them, the IR drop and the power are estimates.
 - The `shift` timing models carry the setup and hold of `test_scan_en`, which every sign-off mode holds, so
   sign-off has not judged them. The hold models' transition tables are those of the latest path. The resolved
