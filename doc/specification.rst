@@ -531,7 +531,9 @@ Leaf merge, leaf slew and leaf speed-up are the leaf trim (``CLOCK_LEAF_TRIM``).
 the leaf slew step came after run 22's candidate build A, whose merge put 18 registers on a clone that it did
 not size again (61.2 ps extracted) and on a buffer leaf whose merged registers lay 42 um out (64.2 ps extracted,
 40.3 ps on the tree stage's estimate); on that build's placement the changed merge moves 121 registers instead of
-370, and the changed tree has not been routed yet (runs/r22_release.rst, section 9). On candidate build A of run 21, the
+370. Routed and extracted in a trial, the changed tree spread 44.9 ps outside the capture group at SS (build A:
+50.6 ps), and an ``ICGx5`` clone of 16 registers, already at its largest size and over the 52 ps target at the
+tree stage, read 61.7 ps at nine pins (runs/r22_release.rst, section 9). On candidate build A of run 21, the
 earliest registers of the extracted final layout sat on leaves of one to seven registers, whose light load makes
 the leaf cell fast, and the latest on clock gate clones of 16 registers. Two further steps were tried and left
 out (run 22): a delay buffer in front of each leaf more than 10 ps early, in the clock tree stage, widened the

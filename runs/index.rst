@@ -225,6 +225,14 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
                  placement)
 22   d06eadf     global route     24              -5.1     -13.5    +0.7    0         n/a    104,425    17,667
                  (trial)
+22   d06eadf     detailed route   24              -13.3    n/a      -3.5    n/a       0      n/a        n/a
+                 (trial;
+                 extracted;
+                 peak 32.5 GB)
+22   d06eadf     ECO round 1      24              +14.7    n/a      +2.0    n/a       0      n/a        n/a
+                 (trial; clock
+                 slew 61.7 ps,
+                 9 pins over)
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.

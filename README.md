@@ -42,8 +42,10 @@ from the synthesis netlist to the GDS, and build A's `make signoff` ran a sign-o
 3,902 hold cells at the tree against release 1.2's 8,859). Its own clock tree check failed: 20 register clock
 pins read 60.0 to 64.2 ps of clock slew at SS, over the 60 ps limit, on two leaves to which the leaf merge had
 added registers. That build is therefore not a release, and no release 1.3 was made. Commit d06eadf keeps each
-merged leaf within its own reach and sizes leaf cells again for slew after the merge; it has been judged at the
-tree and global route stages only (run 22, section 9). To rebuild release 1.2, check out 38d7270.
+merged leaf within its own reach and sizes leaf cells again for slew after the merge; a trial of it from build A's
+placement through the ECO read 44.9 ps of spread outside the capture group at SS (build A: 50.6 ps) but still 9
+clock pins over 60 ps (61.7 ps), on an `ICGx5` clone that has no larger size (run 22, section 9). To rebuild
+release 1.2, check out 38d7270.
 
 ## Targets and results
 
@@ -116,10 +118,11 @@ runs/r19_release.rst, runs/r18_rebuild.rst or runs/r17_release.rst:
 - Release 1.3 (run 22): the candidate of commit 95ec61d passed its sign-off run but failed the own clock tree
   check on 20 clock pins at SS (64.2 ps worst against 60 ps; release 1.2: 56.9 ps), after the leaf merge put 18
   registers on a clock gate clone whose size it did not check again and on a buffer leaf whose merged registers
-  lay 42 um out. The changed merge of commit d06eadf has no routed build yet.
+  lay 42 um out. The changed merge of commit d06eadf cleared those two leaves in a routed trial, which still read
+  61.7 ps on 9 pins of an `ICGx5` clone at its largest size: such a clone's group is not yet split.
 - Clock spread (aim at most 35 ps at SS over the registers outside the `tm_*` capture group): 50.6 ps on
   candidate build A of run 22 (capture group 16.7 ps; all registers 61.6 ps, release 1.2 62.1 ps), after three
-  attempts (run 22, section 2); the leaf trim narrows the tree stage's estimate, and the routed leaf wires widen
+  attempts (run 22, section 2), and 44.9 ps in the routed trial of commit d06eadf; the leaf trim narrows the tree stage's estimate, and the routed leaf wires widen
   it again, most at the latest clock gate clones, already `ICGx5`.
 - Power (aim below 195 mW): 198.5 mW on candidate build A of run 22 (release 1.2: 200.8 mW); the hold cells fell
   from 2.205 to 0.767 mW, and the macros with their access take 94.1 mW that the workload fixes.
