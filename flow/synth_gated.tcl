@@ -109,8 +109,9 @@ puts "Port registers left ungated: [count_cells @port_flops]"
 dffunmap -ce-only @port_flops
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -min_net_size 16
 
-# The scan enable opens the inferred gates during shift. test_mode would also
-# open them in memory BIST, where their registers must hold.
+# The scan enable opens the inferred gates during shift, as it opens the gates
+# of the RTL. test_mode would also open them in memory BIST and scan capture,
+# where their registers must hold.
 yosys cd $::env(DESIGN)
 set inferred_gates [split [string trim [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R @rtl_gates %d]] "\n"]
 foreach gate $inferred_gates {

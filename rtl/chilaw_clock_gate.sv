@@ -5,15 +5,16 @@
 module chilaw_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic scan_enable,
   output logic gated_clk
 );
 
-  // test_mode holds the gate open so that scan shift reaches every flop
+  // The scan enable opens the gate in shift alone, so that registers which
+  // hold through their gate keep holding in memory BIST and in scan capture
   ICGx1_ASAP7_75t_R u_cell (
     .GCLK (gated_clk),
     .ENA  (enable),
-    .SE   (test_mode),
+    .SE   (scan_enable),
     .CLK  (clk)
   );
 

@@ -56,14 +56,16 @@ module chilaw_mtu (
   // Scan ports
   // ---------------------------------------------------------------------------
   // Scan insertion after synthesis connects the chains to these ports and
-  // replaces the tie-off, so the RTL reads neither input.
+  // replaces the tie-off. test_mode selects the constraint mode alone, because
+  // the clock gates open on test_scan_en and traffic runs alike in func and
+  // mbist.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        scan_enable_unused;
+  logic        test_mode_unused;
   logic [15:0] scan_in_unused;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scan_enable_unused = test_scan_en;
-  assign scan_in_unused     = test_scan_in;
+  assign test_mode_unused = test_mode;
+  assign scan_in_unused   = test_scan_in;
   assign test_scan_out      = 16'h0000;
 
   // ---------------------------------------------------------------------------
@@ -235,7 +237,7 @@ module chilaw_mtu (
     .clk                (clk),
     .rst                (rst),
     .port_block         (port_block),
-    .test_mode          (test_mode),
+    .scan_enable        (test_scan_en),
     .mrx_valid          (mrx_valid),
     .mrx_ready          (mrx_ready),
     .mrx_sop            (mrx_sop),

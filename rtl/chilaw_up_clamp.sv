@@ -7,7 +7,7 @@ module chilaw_up_clamp
 (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        scan_enable,
   // walk result, cycle 14
   input  logic        result_scan,
   input  logic [2:0]  result_tag,
@@ -124,10 +124,10 @@ module chilaw_up_clamp
   logic decision_clk;
 
   chilaw_clock_gate u_gate (
-    .clk       (clk),
-    .enable    (first_word | rst),
-    .test_mode (test_mode),
-    .gated_clk (decision_clk)
+    .clk         (clk),
+    .enable      (first_word | rst),
+    .scan_enable (scan_enable),
+    .gated_clk   (decision_clk)
   );
 
   always_ff @(posedge decision_clk) begin

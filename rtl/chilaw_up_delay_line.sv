@@ -7,7 +7,7 @@ module chilaw_up_delay_line #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
-  input  logic                        test_mode,
+  input  logic                        scan_enable,
   input  logic                        in_valid,
   input  logic                        in_sop,
   input  logic                        in_eop,
@@ -60,10 +60,10 @@ module chilaw_up_delay_line #(
     logic [511:0] data;
 
     chilaw_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (stage_valid[stage-1] | rst),
-      .test_mode (test_mode),
-      .gated_clk (stage_clk)
+      .clk         (clk),
+      .enable      (stage_valid[stage-1] | rst),
+      .scan_enable (scan_enable),
+      .gated_clk   (stage_clk)
     );
 
     always_ff @(posedge stage_clk) begin

@@ -8,7 +8,7 @@ module chilaw_up_output
   input  logic         clk,
   input  logic         rst,
   input  logic         port_block,
-  input  logic         test_mode,
+  input  logic         scan_enable,
   // word in the first shifter stage
   input  logic         shift_valid,
   input  logic         shift_sop,
@@ -154,10 +154,10 @@ module chilaw_up_output
   logic [511:0] data_next;
 
   chilaw_clock_gate u_gate (
-    .clk       (clk),
-    .enable    (out_valid | insert | rst),
-    .test_mode (test_mode),
-    .gated_clk (data_clk)
+    .clk         (clk),
+    .enable      (out_valid | insert | rst),
+    .scan_enable (scan_enable),
+    .gated_clk   (data_clk)
   );
 
   always_comb begin

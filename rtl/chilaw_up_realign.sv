@@ -9,7 +9,7 @@ module chilaw_up_realign
 ) (
   input  logic                       clk,
   input  logic                       rst,
-  input  logic                       test_mode,
+  input  logic                       scan_enable,
   // last delay line stage
   input  logic                       word_valid,
   input  logic                       word_sop,
@@ -192,10 +192,10 @@ module chilaw_up_realign
   logic shift_clk;
 
   chilaw_clock_gate u_gate (
-    .clk       (clk),
-    .enable    (word_valid | shift_valid | rst),
-    .test_mode (test_mode),
-    .gated_clk (shift_clk)
+    .clk         (clk),
+    .enable      (word_valid | shift_valid | rst),
+    .scan_enable (scan_enable),
+    .gated_clk   (shift_clk)
   );
 
   chilaw_realign_shifter u_shifter (

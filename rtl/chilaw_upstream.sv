@@ -12,7 +12,7 @@ module chilaw_upstream #(
   input  logic         clk,
   input  logic         rst,
   input  logic         port_block,
-  input  logic         test_mode,
+  input  logic         scan_enable,
   // MAC receive
   input  logic         mrx_valid,
   output logic         mrx_ready,
@@ -157,7 +157,7 @@ module chilaw_upstream #(
   ) u_delay_line (
     .clk         (clk),
     .rst         (rst),
-    .test_mode   (test_mode),
+    .scan_enable (scan_enable),
     .in_valid    (word_valid),
     .in_sop      (word_sop),
     .in_eop      (word_eop),
@@ -293,7 +293,7 @@ module chilaw_upstream #(
   ) u_realign (
     .clk            (clk),
     .rst            (rst),
-    .test_mode      (test_mode),
+    .scan_enable    (scan_enable),
     .word_valid     (stage_valid[LAST_STAGE]),
     .word_sop       (stage_sop[LAST_STAGE]),
     .word_eop       (stage_eop[LAST_STAGE]),
@@ -333,7 +333,7 @@ module chilaw_upstream #(
   chilaw_up_clamp u_clamp (
     .clk                  (clk),
     .rst                  (rst),
-    .test_mode            (test_mode),
+    .scan_enable          (scan_enable),
     .result_scan          (result_scan),
     .result_tag           (result_tag),
     .result_malformed     (result_malformed),
@@ -364,7 +364,7 @@ module chilaw_upstream #(
     .clk                  (clk),
     .rst                  (rst),
     .port_block           (port_block),
-    .test_mode            (test_mode),
+    .scan_enable          (scan_enable),
     .shift_valid          (shift_valid),
     .shift_sop            (shift_sop),
     .shift_empty          (shift_empty),

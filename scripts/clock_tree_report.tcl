@@ -455,7 +455,7 @@ proc arrivals {} {
 set latency [arrivals]
 
 # OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
-# as test_mode holds it in shift and mbist. The gate is then transparent, and
+# as test_scan_en holds it in shift. The gate is then transparent, and
 # its CLK to GCLK delay is the same as with the enable free, so for the
 # arrivals only the SE pin of each such gate is set to 0.
 set held {}

@@ -179,9 +179,8 @@ proc plain_name {name} {
 # ------------------------------------------------------------------------------
 
 # Every clock pin must see a rising clk, through buffers, an even count of
-# inverters, and clock gates whose test enable is test_mode (gates of the RTL)
-# or test_scan_en (gates of synthesis), both 1 in shift. Results are kept per
-# net, since a gate or a tree leaf serves many flops.
+# inverters, and clock gates whose test enable is test_scan_en, 1 in shift.
+# Results are kept per net, since a gate or a tree leaf serves many flops.
 set clock_results [dict create]
 proc clock_source {net} {
   set key [$net getName]
@@ -198,10 +197,7 @@ proc clock_source {net} {
   } elseif {$kind eq "pin" && [[$object getMTerm] getName] eq "GCLK"} {
     set gate [$object getInst]
     set test_enable [[$gate findITerm SE] getNet]
-    set result [enable_source $test_enable test_mode]
-    if {$result ne "ok" && [enable_source $test_enable test_scan_en] eq "ok"} {
-      set result ok
-    }
+    set result [enable_source $test_enable test_scan_en]
     if {$result eq "ok"} {
       set result [clock_source [[$gate findITerm CLK] getNet]]
       if {$result eq "ok" && $inversions % 2} {
