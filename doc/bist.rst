@@ -54,8 +54,8 @@ A run is started from the pins as follows.
 
 The downstream words that were inside the engine at the start are discarded. A ``mtx_*`` frame that was open is
 closed with one word that has ``eop`` set, ``empty`` 0, data 0 and ``mtx_tag`` 7. Downstream input words after
-the run are discarded up to the next ``sop``. Upstream frames keep flowing while the run lasts and leave
-unclamped with ``cls_tag`` 5.
+the run are discarded up to the next ``sop``. Upstream frames keep flowing while the run lasts,
+and decapsulated ones leave unclamped with ``cls_tag`` 5.
 
 3.2 Waveform
 ------------

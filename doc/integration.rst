@@ -230,9 +230,9 @@ Mode         ``test_mode``    ``test_scan_en``    ``clk``     Use
 ``mbist``    1                0                   833 ps      Memory BIST from the pins
 ===========  ===============  ==================  ==========  =============================================
 
-The clock gates of the RTL take ``test_mode`` as their test enable and stand open in ``shift`` and ``mbist``. The
-gates inferred by synthesis take ``test_scan_en`` (``flow/synth_gated.tcl``). They stand open in ``shift`` and act
-on their enables in ``mbist`` and in scan capture. Scan capture has the pin settings of ``mbist`` and no
+Every clock gate, of the RTL and of synthesis, takes ``test_scan_en`` as its test enable. The gates stand open in
+``shift`` and act on their enables in ``func``, ``mbist`` and scan capture, so traffic and configuration behave in
+``mbist`` as in ``func``. ``test_mode`` reaches no cell and selects the constraint set alone. Scan capture has the pin settings of ``mbist`` and no
 constraint set of its own, and the ``mbist`` mode times those settings at 833 ps.
 
 7.2 Scan

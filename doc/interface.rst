@@ -218,7 +218,7 @@ encapsulation and fragmentation add, so a stream of 65-byte packets is not limit
 
 Every ``mrx_*`` word that belongs to a frame leaves on ``cls_*`` exactly ``L_UP`` = 16 cycles after it
 was accepted, so the order and spacing of the MAC stream are kept. A decapsulated frame is eight bytes
-shorter than its input, so its output can have one word fewer: the slot of the dropped last word stays idle.
+shorter than its input, so its output can have one word fewer: the slot of the dropped last word carries no word of the frame (a response may use it).
 Words that arrive outside a frame (before the first ``sop`` after reset) are dropped. The upstream path
 never stalls.
 
@@ -281,15 +281,16 @@ arithmetic (RFC 1624, equation 3). ``m`` and ``m'`` are the old and new MSS valu
 the MSS value starts at an odd offset from the TCP header. The MSS value and
 the checksum may sit at any byte position, odd ones included, and may straddle two words. The clamp entry is
 read once for each frame, when its first word is accepted. A clamp write and a frame of the same session
-that meet inside the engine may see the old or the new entry: the order is free.
+that meet inside the engine may see the old or the new entry. A frame whose first word is accepted after the
+write's response has left on ``cls_*`` sees the new entry.
 
 6.4 Window timing
 -----------------
 
 The clamp decision for a frame must be ready before its first word leaves. The engine clamps every frame
 whose first three words arrive with at most one idle cycle between them in total, which a MAC delivering
-400GbE on this bus can hold inside a frame. A SYN frame that arrives with more idle cycles passes with tag 0
-and unchanged bytes after decapsulation, and is counted in the late counter (section 7.4).
+400GbE on this bus can hold inside a frame. A SYN frame that arrives with more idle cycles passes with tag 0,
+whatever its TCP header and options, and with unchanged bytes after decapsulation, and is counted in the late counter (section 7.4).
 
 6.5 Classifier tags
 -------------------
@@ -366,48 +367,52 @@ full.
 
 Commands run one after another. A write has reached its table before the next command runs, and before any
 downstream packet that follows the configuration packet on ``tm_*`` reads the session table, so that packet
-sees every write of the configuration packet. Writes to two entries that share a memory word, in one packet
+sees every write of the configuration packet. Packets ahead of it read the entries as they were before it. Writes to two entries that share a memory word, in one packet
 or in two, never lose an update.
 
 7.3 Memory BIST
 ---------------
 
 Memory BIST runs March C- on all 16 memories and ends within 6,000 cycles. It is started by a BIST start
-command, or by a rising edge of ``test_bist_start`` (sampled low, then high) while no run is in progress.
+command, or by a rising edge of ``test_bist_start`` (sampled low, then high) while no run is in progress. A
+rising edge of ``test_bist_start`` starts a run in ``func`` and in ``mbist``.
 
 ============  ====================================================================================
 Start         Sequence
 ============  ====================================================================================
-Command       ``tm_ready`` stays low. The packets ahead of the command leave the engine. If they have
-              not all been accepted by the MAC within 256 cycles of the command, the command ends with
-              status 2 (busy) and BIST does not run. Otherwise BIST runs, and the response carries the
-              fail bits when it ends.
+Command       ``tm_ready`` stays low. The packets ahead of the command leave the engine. Counting the
+              clock edge that accepts the command's word on ``tm_*`` as edge 0, BIST runs if the MAC
+              takes the last word ahead of the command at edge 258 or earlier, and the response carries
+              the fail bits when the run ends. Otherwise the command ends with status 2 (busy) and BIST
+              does not run.
 Pin           ``tm_ready`` goes low. The downstream words inside the engine are discarded. A ``mtx_*``
               frame that was open is closed with one word with ``eop`` set, ``empty`` 0, data 0 and
               tag 7. BIST then runs. After it, downstream input words are discarded up to the next
               ``sop``.
 ============  ====================================================================================
 
-While BIST runs, ``tm_ready`` is low, and upstream frames whose first word arrives between the start and
-the rise of ``test_bist_done`` pass with tag 5. A frame that starts within 8 cycles of either end may
-carry tag 5 or be handled as usual. ``test_bist_done`` is 0 from
-reset or from a start until the run ends, then 1 until the next start. ``test_bist_fail`` is valid while
+While BIST runs, ``tm_ready`` is low, and decapsulated upstream frames whose first word arrives between the
+start and the rise of ``test_bist_done`` pass with tag 5. For a command start, the window opens when
+``test_bist_done`` falls after the drain. Frames during the drain, and around a command answered busy, are
+handled as usual. A frame that starts within 8 cycles of either end may carry tag 5 or be handled as usual.
+``test_bist_done`` is 0 from reset or from a start until the run ends, then 1 until the next start. ``test_bist_fail`` is valid while
 ``test_bist_done`` is 1, and is the OR of the 16 fail bits. Fail bit ``i`` belongs to memory ``i``:
 session table memories 0 to 7 (index bits 11:9), clamp table memories 8 to 11 (session ID bits 11:10), and
 elastic buffer memories 12 to 15. After a run both tables hold zeros. A second start while a run is in
-progress is ignored.
+progress is ignored. A start first sampled high at the edge after which ``test_bist_done`` is 1, or later,
+starts a run, and one first sampled high before that edge is ignored.
 
 7.4 Status words
 ----------------
 
-======  ==================================================================================
+======  ========================================================================================================
 Index   Status word
-======  ==================================================================================
-0       Upstream drop counter: ``cls_*`` words lost while ``cls_ready`` was low, wrapping
-1       Late counter: SYN frames passed unclamped because of idle cycles (section 6.4), wrapping
+======  ========================================================================================================
+0       Upstream drop counter: ``cls_*`` words lost while ``cls_ready`` was low, 32-bit counter, wrapping
+1       Late counter: SYN frames passed unclamped because of idle cycles (section 6.4), 32-bit counter, wrapping
 2       Bit 16 BIST done, bits 15:0 fail bits of the last run
 other   0
-======  ==================================================================================
+======  ========================================================================================================
 
 The counters are cleared by reset.
 
@@ -429,5 +434,6 @@ After reset, words on ``tm_*`` and ``mrx_*`` are discarded up to the next ``sop`
 ``cls_*`` frame that the reset cut stays open at the port. The MAC and the classifier take a new ``sop``
 as the end of an open frame, which they then drop.
 
-``test_mode`` holds the clock gates open for scan. It does not bypass the reset synchronizer, so the
-internal reset is synchronous to ``clk`` in every mode.
+``test_scan_en`` holds the clock gates open for scan shift. ``test_mode`` does not bypass the reset synchronizer,
+so the internal reset is synchronous to ``clk`` in every mode. Traffic and configuration behave in the ``mbist``
+mode (``test_mode`` 1, ``test_scan_en`` 0) as in ``func``.

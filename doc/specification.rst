@@ -91,7 +91,9 @@ Scan shift    ``shift``  10 ns    ``test_mode`` 1, ``test_scan_en`` 1
 Memory BIST   ``mbist``  833 ps   ``test_mode`` 1, ``test_scan_en`` 0
 ============  =========  =======  ==========================================
 
-Case analysis is set on ports only. The BIST select register is left free in every mode, because a configuration
+``test_mode`` reaches no cell, because every clock gate opens on ``test_scan_en``. It selects the constraints
+of a mode alone, and traffic and configuration behave in ``mbist`` as in ``func``. Case analysis is set on ports
+only. The BIST select register is left free in every mode, because a configuration
 command can start BIST in functional operation. Both legs of every test multiplexer are therefore timed in
 ``func`` and ``mbist``. The macros' chip enable is held low for two cycles before and after each change of the
 select.
@@ -121,13 +123,14 @@ enters each flop through its data input, which the scan multiplexer passes over 
 ---------------
 
 The clock gates of the RTL stand behind a wrapper around the ASAP7 ``ICGx1`` cell, whose test enable is tied to
-``test_mode`` so that they are open in ``shift`` and ``mbist``. The upstream delay line is gated stage by stage on
-its valid bits, and ``rst`` is ORed into every enable so that reset reaches gated flops while the MAC is idle.
+``test_scan_en``. They stand open in ``shift`` and act on their enables in ``func``, in ``mbist`` and in scan
+capture, where the registers behind them must hold. The upstream delay line is gated stage by stage on its valid
+bits, the realignment shifter, the clamp decision and the ``cls_data`` register on their loads, and ``rst`` is
+ORed into every enable so that reset reaches gated flops while the MAC is idle.
 
 Synthesis adds a gate for every enable that at least 16 flops share, because ASAP7 has no enable flop and the
 hold loop of an enable register costs about two cells for each flop. These gates take ``test_scan_en`` as their
-test enable. They stand open in ``shift`` and act on their enables in ``mbist`` and in scan capture, where the
-registers behind them must hold. The registers listed below keep their hold multiplexers and stay on the ungated
+test enable as well. The registers listed below keep their hold multiplexers and stay on the ungated
 part of the tree.
 
 ============================================  ==================================================================
@@ -291,8 +294,8 @@ Reorder      After the clock tree,        Each chain keeps its flops and its end
 ===========  ===========================  =======================================================================
 
 The stitch stops the flow if the chain lengths differ by more than 10%. No chain ends on the first stage of the
-reset synchronizer. Every scan port has a port buffer beside its pin (section 7.4). In ``shift`` both
-``test_mode`` and ``test_scan_en`` are 1, so every clock gate is open (section 3.3). Hold repair after the tree
+reset synchronizer. Every scan port has a port buffer beside its pin (section 7.4). In ``shift``
+``test_scan_en`` is 1, so every clock gate is open (section 3.3). Hold repair after the tree
 frees ``test_scan_en``, so that the shift paths are repaired with the functional ones.
 
 The scan chain definitions are traced from the final layout and list every flop with its stored polarity, which is
