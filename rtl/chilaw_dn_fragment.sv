@@ -93,7 +93,7 @@ module chilaw_dn_fragment
   logic         fragment_enable;
   logic [13:0]  mru;
   logic         fits;
-  logic [10:0]  eighths;
+  logic [11:0]  eighths;
   packet_meta_t classified;
 
   assign entry_valid     = classify_entry[1];
@@ -101,8 +101,9 @@ module chilaw_dn_fragment
   assign mru             = classify_entry[15:2];
   assign fits            = parse_ip_length <= {3'b000, mru};
 
-  // F / 8 = floor((MRU - 20) / 8) = MRU[13:3] + MRU[2] - 3
-  assign eighths = mru[13:3] + {10'd0, mru[2]};
+  // F / 8 = floor((MRU - 20) / 8) = MRU[13:3] + MRU[2] - 3. The sum reaches
+  // 2,048 for an MRU of 16,380 and above, so it takes 12 bits.
+  assign eighths = {1'b0, mru[13:3]} + {11'd0, mru[2]};
 
   always_comb begin
     classified.mode           = MODE_PASS;
@@ -110,8 +111,10 @@ module chilaw_dn_fragment
     classified.ipv6           = parse_ipv6;
     classified.session_id     = classify_entry[31:16];
     classified.pppoe_length   = parse_pppoe_length;
-    classified.fragment_units = eighths - 11'd3;
-    classified.rest           = parse_payload_base - {2'b00, eighths, 3'b000};
+    classified.fragment_units = 11'(eighths - 12'd3);
+    // parse_payload_base wraps for a total length above 65,531, but the rest
+    // is below 65,536, so the 16-bit difference is still exact.
+    classified.rest           = parse_payload_base - {1'b0, eighths, 3'b000};
     classified.offset         = parse_offset;
     classified.more           = parse_more;
     classified.reserved       = parse_reserved;
