@@ -145,6 +145,7 @@ module chilaw_dn_parse
   logic [15:0] payload_length;
   logic        is_ipv4;
   logic        is_ipv6;
+  logic        has_ethertype;
   logic        short_ipv4;
   logic        short_ipv6;
   logic [15:0] sum_word [7];
@@ -158,8 +159,9 @@ module chilaw_dn_parse
   assign is_ipv6        = ethertype == ETHERTYPE_IPV6;
 
   // only a one-word packet can be shorter than 64 bytes
-  assign short_ipv4 = stage_eop[3] & (stage_end[3] < 7'd34);
-  assign short_ipv6 = stage_eop[3] & (stage_end[3] < 7'd54);
+  assign has_ethertype = ~stage_eop[3] | (stage_end[3] >= 7'd14);
+  assign short_ipv4    = stage_eop[3] & (stage_end[3] < 7'd34);
+  assign short_ipv6    = stage_eop[3] & (stage_end[3] < 7'd54);
 
   // header words that every fragment keeps, for the checksum
   assign sum_word[0] = {header_byte[14], header_byte[15]};
@@ -172,8 +174,8 @@ module chilaw_dn_parse
 
   always_ff @(posedge clk) begin
     if (move) begin
-      parse_ipv4         <= is_ipv4;
-      parse_ipv6         <= is_ipv6;
+      parse_ipv4         <= is_ipv4 & has_ethertype;
+      parse_ipv6         <= is_ipv6 & has_ethertype;
       parse_malformed    <= (is_ipv4 & ((version != 4'd4) | (header_words < 4'd5) | short_ipv4))
                           | (is_ipv6 & ((version != 4'd6) | short_ipv6));
       parse_no_fragment  <= header_byte[20][6] | (header_words != 4'd5);

@@ -33,6 +33,7 @@ module chilaw_up_classify
   logic [7:0]  header [32];
   logic [15:0] ethertype;
   logic [15:0] protocol;
+  logic        reaches_14;
   logic        reaches_22;
   logic        reaches_29;
   logic        reaches_32;
@@ -60,6 +61,7 @@ module chilaw_up_classify
 
   // Bytes past the end of a one-word frame are don't-care, so each field is
   // used only when the frame reaches it (reaches_N: N bytes or more).
+  assign reaches_14 = ~word_eop | (word_empty <= 6'd50);
   assign reaches_22 = ~word_eop | (word_empty <= 6'd42);
   assign reaches_29 = ~word_eop | (word_empty <= 6'd35);
   assign reaches_32 = ~word_eop | (word_empty <= 6'd32);
@@ -77,9 +79,9 @@ module chilaw_up_classify
   always_comb begin
     if (decap) begin
       tag = CLS_TAG_NORMAL;
-    end else if (ethertype == ETHERTYPE_SESSION) begin
+    end else if (reaches_14 & (ethertype == ETHERTYPE_SESSION)) begin
       tag = CLS_TAG_CONTROL;
-    end else if (ethertype == ETHERTYPE_DISCOVERY) begin
+    end else if (reaches_14 & (ethertype == ETHERTYPE_DISCOVERY)) begin
       tag = CLS_TAG_DISCOVERY;
     end else begin
       tag = CLS_TAG_NOT_PPPOE;
