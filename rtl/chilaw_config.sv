@@ -33,6 +33,7 @@ module chilaw_config
   output logic         bist_hold,
   output logic         bist_flush,
   output logic         bist_active,
+  output logic         bist_window,
   output logic         bist_start,
   input  logic         bist_done,
   input  logic [15:0]  bist_fail,
@@ -82,6 +83,7 @@ module chilaw_config
   logic           command_accept;
   logic           bist_command_end;
   logic           bist_command_busy;
+  logic           tables_idle;
   logic [8:0]     bist_count;
 
   // ---------------------------------------------------------------------------
@@ -346,8 +348,14 @@ module chilaw_config
   // BIST start sequence
   // ---------------------------------------------------------------------------
   // A command start drains the engine to the MAC within BIST_DRAIN_CYCLES or
-  // answers busy. A pin start flushes the engine and waits without a limit,
-  // also for the command in progress, because the run takes the tables from it.
+  // answers busy. A pin start flushes the engine and does not wait for the
+  // MAC, because the held mtx word and the closing word sit in the output
+  // register, not in a memory. It waits only for a table access of the
+  // command in progress, which takes a few cycles once the front is held and
+  // the clamp lookups have stopped. Upstream frames pass unclamped with tag 5
+  // while bist_window is high. It rises once the flush has settled, whether or
+  // not the launch waits, or at the launch of a command start, and falls at the
+  // end of the run.
   // The pin starts a run on a rising edge only. It reads as high through
   // reset, so a pin held high across reset or past the end of a run starts
   // nothing until it has been seen low.
@@ -368,6 +376,8 @@ module chilaw_config
   assign command_accept    = (bist_state == BIST_IDLE) & (command_state == COMMAND_BIST);
   assign pin_accept        = (bist_state == BIST_IDLE) & ~command_accept & pin_start;
   assign bist_command_busy = (command_state == COMMAND_BIST) & pin_sequence;
+  assign tables_idle       = (command_state != COMMAND_DECODE) & (command_state != COMMAND_TABLE)
+                             & (command_state != COMMAND_READ);
   assign bist_command_end  = bist_by_command
                              & (((bist_state == BIST_DRAIN) & (bist_count == 9'(BIST_DRAIN_CYCLES - 1))
                                  & ~(front_empty & buffer_empty))
@@ -381,6 +391,7 @@ module chilaw_config
       bist_hold       <= 1'b0;
       bist_flush      <= 1'b0;
       bist_active     <= 1'b0;
+      bist_window     <= 1'b0;
       bist_start      <= 1'b0;
       test_bist_done  <= 1'b0;
       test_bist_fail  <= 1'b0;
@@ -412,6 +423,7 @@ module chilaw_config
           if ((bist_count >= 9'(SETTLE_CYCLES)) & front_empty & buffer_empty) begin
             bist_state     <= BIST_LAUNCH;
             bist_active    <= 1'b1;
+            bist_window    <= 1'b1;
             test_bist_done <= 1'b0;
             test_bist_fail <= 1'b0;
           end
@@ -434,9 +446,12 @@ module chilaw_config
           if (bist_count < 9'(SETTLE_CYCLES)) begin
             bist_count <= bist_count + 9'd1;
           end
-          else if (front_empty & buffer_empty & (command_state == COMMAND_FETCH)) begin
-            bist_state  <= BIST_LAUNCH;
-            bist_active <= 1'b1;
+          else begin
+            bist_window <= 1'b1;
+            if (front_empty & tables_idle) begin
+              bist_state  <= BIST_LAUNCH;
+              bist_active <= 1'b1;
+            end
           end
         end
 
@@ -451,12 +466,34 @@ module chilaw_config
             bist_state     <= BIST_IDLE;
             bist_hold      <= 1'b0;
             bist_active    <= 1'b0;
+            bist_window    <= 1'b0;
             test_bist_done <= 1'b1;
             test_bist_fail <= |bist_fail;
             fail_bits      <= bist_fail;
           end
         end
       endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  // No configuration access reaches the tables while the run owns them. The
+  // check waits for a reset to have acted, and its key register is removed by
+  // synthesis with the assertion.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 16'hc3a5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed == 16'hc3a5) begin
+      assert (!bist_active || (command_state == COMMAND_FETCH) || (command_state == COMMAND_RESPOND)
+              || (command_state == COMMAND_BIST));
     end
   end
 

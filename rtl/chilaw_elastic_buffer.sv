@@ -549,7 +549,8 @@ module chilaw_elastic_buffer
   // A held write must find its bank free of reads and writes in the next
   // cycle, or the single holding place would overflow. A word from the read
   // data register must always find a free skid entry, and the front must
-  // never write into a full buffer. The checks wait for a reset to have
+  // never write into a full buffer. No access of the buffer reaches the
+  // memories while BIST runs on them. The checks wait for a reset to have
   // acted, because the state before it is arbitrary. The key register has no
   // other reader and is removed by synthesis with the assertions.
   logic [15:0] checks_armed;
@@ -567,6 +568,7 @@ module chilaw_elastic_buffer
       assert (!hold_valid || (read_pointer[0] != commit_pointer[0] && write_pointer[0] != commit_pointer[0]));
       assert (!(read_data_valid && skid_count == 3'(SKID_DEPTH)));
       assert (!(write_accept && buffer_free == 8'd0));
+      assert (!(bist_active && (bank_enable != '0 || read_issue_valid || read_macro_valid)));
     end
   end
 

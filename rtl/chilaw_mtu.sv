@@ -116,6 +116,7 @@ module chilaw_mtu (
   logic          front_empty;
   logic          buffer_empty;
   logic          bist_active;
+  logic          bist_window;
   logic [15:0]   bist_select;
   logic          bist_start;
   logic          bist_done;
@@ -233,6 +234,8 @@ module chilaw_mtu (
   // ---------------------------------------------------------------------------
   // Upstream
   // ---------------------------------------------------------------------------
+  // The upstream takes the tag-5 window as its bist_active, because at a pin
+  // start the window opens ahead of the run.
   chilaw_upstream u_upstream (
     .clk                (clk),
     .rst                (rst),
@@ -257,7 +260,7 @@ module chilaw_mtu (
     .response_valid     (response_valid),
     .response_data      (response_data),
     .response_taken     (response_taken),
-    .bist_active        (bist_active),
+    .bist_active        (bist_window),
     .drop_pulse         (drop_pulse),
     .late_pulse         (late_pulse)
   );
@@ -290,6 +293,7 @@ module chilaw_mtu (
     .bist_hold        (bist_hold),
     .bist_flush       (bist_flush),
     .bist_active      (bist_active),
+    .bist_window      (bist_window),
     .bist_start       (bist_start),
     .bist_done        (bist_done),
     .bist_fail        (bist_fail),
