@@ -11,7 +11,7 @@ module chilaw_up_output
   input  logic         scan_enable,
   // word in the first shifter stage
   input  logic         shift_valid,
-  input  logic         shift_sop,
+  input  logic         shift_first,
   input  logic [5:0]   shift_empty,
   input  logic [1:0]   shift_index,
   input  logic         first_patch,
@@ -48,10 +48,10 @@ module chilaw_up_output
   // Byte selects
   // ---------------------------------------------------------------------------
   // Computed one cycle ahead from the word in the first shifter stage, so the
-  // output multiplexer sees only registered selects. The first word of a frame
-  // takes its positions straight from the clamp decision, later words from the
-  // held frame decision. Both are decoded and the start flag picks one at the
-  // end, away from the decode.
+  // output multiplexer sees only registered selects. A first word that is on
+  // time takes its positions straight from the clamp decision, every other
+  // word from the held frame decision. Both are decoded and the first word flag
+  // picks one at the end, away from the decode.
   function automatic logic [255:0] patch_bytes(input logic       patch,
                                                input logic [7:0] value_position,
                                                input logic [3:0] header_words,
@@ -102,7 +102,7 @@ module chilaw_up_output
       keep_q[index] <= shift_valid & occupied[63 - index];
     end
     {mss_high_q, mss_low_q, checksum_high_q, checksum_low_q} <= {256{shift_valid}}
-                                                               & (shift_sop ? first_selects : frame_selects);
+                                                               & (shift_first ? first_selects : frame_selects);
   end
 
   // ---------------------------------------------------------------------------

@@ -27,7 +27,7 @@ module chilaw_up_realign
   input  logic [LOOKAHEAD:1][63:0]   ahead_head,
   // first shifter stage
   output logic                       shift_valid,
-  output logic                       shift_sop,
+  output logic                       shift_first,
   output logic [5:0]                 shift_empty,
   output logic [1:0]                 shift_index,
   // second shifter stage
@@ -42,8 +42,7 @@ module chilaw_up_realign
   // Next word of the frame
   // ---------------------------------------------------------------------------
   // A decapsulated word takes the first 8 bytes of the next word of its frame,
-  // which is the nearest valid stage behind it. Idle cycles inside the frame
-  // move that word further back, and up to LOOKAHEAD - 1 of them are covered.
+  // which is the nearest valid stage behind it.
   //
   // Stages 2 and up hold now what the stages in front of them held one cycle
   // ago, so the nearest valid one among them is picked a cycle early from
@@ -94,6 +93,31 @@ module chilaw_up_realign
   end
 
   // ---------------------------------------------------------------------------
+  // Wait for the next word
+  // ---------------------------------------------------------------------------
+  // A decapsulated word without eop and with no valid stage behind it stays in
+  // the last stage, whose gate holds it while idle cycles enter, and leaves
+  // when the next word of its frame reaches stage 1. That word is the first to
+  // arrive behind the waiting one, so the last stage takes no word during the
+  // wait and the output slot is free when it leaves.
+  logic stall;
+  logic resume;
+  logic load;
+  logic waiting;
+
+  assign stall  = word_valid & word_decap & ~word_eop & ~early_found & ~ahead_valid[1];
+  assign resume = waiting & ahead_valid[1];
+  assign load   = (word_valid & ~stall) | resume;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= stall | (waiting & ~ahead_valid[1]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Output framing
   // ---------------------------------------------------------------------------
   // A decapsulated frame is 8 bytes shorter. When its last word holds 8 bytes
@@ -103,12 +127,12 @@ module chilaw_up_realign
   logic [5:0] load_empty;
 
   always_comb begin
-    load_valid = word_valid;
+    load_valid = load;
     load_eop   = word_eop;
     load_empty = word_empty;
     if (word_decap) begin
       if (word_eop) begin
-        load_valid = word_valid & ~(&word_empty[5:3]);
+        load_valid = load & ~(&word_empty[5:3]);
         load_empty = {word_empty[5:3] + 3'd1, word_empty[2:0]};
       end else if (next_short) begin
         load_eop   = 1'b1;
@@ -120,20 +144,26 @@ module chilaw_up_realign
   // ---------------------------------------------------------------------------
   // Sideband
   // ---------------------------------------------------------------------------
+  // The walk result travels in step with the delay line, so the frame decision
+  // loads when the first word of a frame is due in the first shifter stage,
+  // also when that word waits.
+  logic shift_sop;
   logic shift_eop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       shift_valid <= 1'b0;
+      shift_first <= 1'b0;
       out_valid   <= 1'b0;
     end else begin
       shift_valid <= load_valid;
+      shift_first <= word_valid & word_sop;
       out_valid   <= shift_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_valid) begin
+    if (load) begin
       shift_sop   <= word_sop;
       shift_eop   <= load_eop;
       shift_empty <= load_empty;
@@ -155,8 +185,8 @@ module chilaw_up_realign
   // decapsulated frame bytes 8 to 19 take the addresses and bytes 20 and 21
   // the Ethertype, so the shifted word starts with addresses and Ethertype.
   // PPP protocol 0x0021 and 0x0057 differ in bit 1 of byte 21. The selects
-  // are loaded in parallel with the last stage, so each drives its own slice
-  // and the shifter select does not pass through other logic.
+  // load and hold with the last stage, so each drives its own slice and the
+  // shifter select does not pass through other logic.
   logic [1:0]   first_select;
   logic         shift_select;
   logic [511:0] high_word;
@@ -165,12 +195,16 @@ module chilaw_up_realign
   for (genvar slice = 0; slice < 2; slice++) begin : g_first_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      first_select[slice] <= ahead_valid[LOOKAHEAD] & entering_sop & entering_decap;
+      if (ahead_valid[LOOKAHEAD]) begin
+        first_select[slice] <= entering_sop & entering_decap;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    shift_select <= ahead_valid[LOOKAHEAD] & entering_decap;
+    if (ahead_valid[LOOKAHEAD]) begin
+      shift_select <= entering_decap;
+    end
   end
 
   assign ethertype = word_data[337] ? ETHERTYPE_IPV6 : ETHERTYPE_IPV4;
@@ -193,7 +227,7 @@ module chilaw_up_realign
 
   chilaw_clock_gate u_gate (
     .clk         (clk),
-    .enable      (word_valid | shift_valid | rst),
+    .enable      (word_valid | waiting | shift_valid | rst),
     .scan_enable (scan_enable),
     .gated_clk   (shift_clk)
   );

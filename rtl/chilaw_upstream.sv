@@ -42,10 +42,12 @@ module chilaw_upstream #(
   output logic         late_pulse
 );
 
-  // Every word leaves UPSTREAM_LATENCY cycles after it was accepted. Cycles
-  // are counted from the first word of a frame in the capture register (cycle
-  // 1), and the frame context travels in step with that word, which is in
-  // delay stage k in cycle k.
+  // Every word leaves UPSTREAM_LATENCY cycles after it was accepted, except a
+  // decapsulated word whose next word of the frame arrives later than that
+  // allows. Such a word leaves 4 cycles after its next word was accepted.
+  // Cycles are counted from the first word of a frame in the capture register
+  // (cycle 1), and the frame context travels in step with that word, which is
+  // in delay stage k in cycle k.
   //
   //   1       capture, PPPoE and IP check, clamp lookup request
   //   2 to 3  second and third header words arrive
@@ -57,7 +59,8 @@ module chilaw_upstream #(
   //   16      on the classifier pins
   //
   // The delay line holds stages 2 to 13, and the realignment shifter takes 14
-  // and 15 with the next word of the frame still in the delay line.
+  // and 15 with the next word of the frame still in the delay line, or with
+  // the word held in stage 13 until its next word enters stage 1.
   localparam int UPSTREAM_LATENCY = 16;
   localparam int LAST_STAGE       = UPSTREAM_LATENCY - 3;
   localparam int SCAN_SLOTS       = UPSTREAM_LATENCY - 8;
@@ -274,7 +277,7 @@ module chilaw_upstream #(
   // Realignment
   // ---------------------------------------------------------------------------
   logic                        shift_valid;
-  logic                        shift_sop;
+  logic                        shift_first;
   logic [5:0]                  shift_empty;
   logic [1:0]                  shift_index;
   logic                        out_valid;
@@ -307,7 +310,7 @@ module chilaw_upstream #(
     .ahead_empty    (stage_empty[LAST_STAGE-1:1]),
     .ahead_head     (ahead_head),
     .shift_valid    (shift_valid),
-    .shift_sop      (shift_sop),
+    .shift_first    (shift_first),
     .shift_empty    (shift_empty),
     .shift_index    (shift_index),
     .out_valid      (out_valid),
@@ -345,7 +348,7 @@ module chilaw_upstream #(
     .result_odd_partial   (result_odd_partial),
     .result_entry         (result_entry),
     .result_header_words  (result_header_words),
-    .first_word           (shift_valid & shift_sop),
+    .first_word           (shift_first),
     .first_patch          (first_patch),
     .first_value_position (first_value_position),
     .first_header_words   (first_header_words),
@@ -366,7 +369,7 @@ module chilaw_upstream #(
     .port_block           (port_block),
     .scan_enable          (scan_enable),
     .shift_valid          (shift_valid),
-    .shift_sop            (shift_sop),
+    .shift_first          (shift_first),
     .shift_empty          (shift_empty),
     .shift_index          (shift_index),
     .first_patch          (first_patch),
