@@ -56,7 +56,9 @@ libs: $(SLOW_LIBS) $(FAST_LIBS)
 # the netlist without synthesis clock gating of the frozen RTL (runs 6 to 13),
 # in a build folder of its own.
 SYNTH_SCRIPT ?= flow/synth_gated.tcl
-STAMP_synth := SYNTH_SCRIPT=$(SYNTH_SCRIPT) -- design.json $(RTL_FILES) $(SYNTH_SCRIPT) flow/config.mk
+# The stamp names every RTL file in order, so design.json itself stays out of
+# it, and a change to its bench list rebuilds no stage.
+STAMP_synth := SYNTH_SCRIPT=$(SYNTH_SCRIPT) -- $(RTL_FILES) $(SYNTH_SCRIPT) flow/config.mk
 synth: $(NETLIST)
 $(NETLIST): $(STAMP_DIR)/synth.sha $(SLOW_LIBS)
 	@mkdir -p $(LOG_DIR)

@@ -497,11 +497,52 @@ proc merge_small_leaves {max_registers max_load max_distance} {
   puts "Leaf merge: $moved registers moved from leaves of at most $max_registers, $removed clock cells removed"
 }
 
+# A leaf cell at its largest size that is still over the target gets a twin
+# of the same cell on the same input nets, which takes the farther of two
+# k-means groups of its registers. Each cell is placed at its group's centre.
+proc split_slow_leaf {net inst registers} {
+  set block [ord::get_db_block]
+  set points {}
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  lassign [clock_split_loads $points] kept moved
+  if {![llength $kept] || ![llength $moved]} {
+    return 0
+  }
+  set name [$inst getName]
+  set index 0
+  while {[$block findInst ${name}_twin$index] ne "NULL"} {
+    incr index
+  }
+  set twin [odb::dbInst_create $block [$inst getMaster] ${name}_twin$index]
+  set twin_net [odb::dbNet_create $block ${name}_twin${index}_clk]
+  $twin_net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  [$twin getFirstOutput] connect $twin_net
+  foreach point $moved {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  lassign [clock_centroid $kept] x y
+  $inst setLocation $x $y
+  lassign [clock_centroid $moved] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  return 1
+}
+
 # Leaf cells one size up, a round at a time, while a register of theirs sees
 # more than the target at SS on the placement estimate. The clone sizing and
 # the slew splits run before the leaf merge, which adds registers to leaves:
 # in run 22 a merged clone of 18 registers read 59.8 ps at the tree and 61.2 ps
-# extracted.
+# extracted, and in a trial of the merge that keeps each leaf within its reach
+# an ICGx5 clone of 16 registers read 53.3 ps at the tree and 61.7 ps extracted.
 proc size_slow_leaves {target rounds} {
   set sizes {
     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -510,7 +551,7 @@ proc size_slow_leaves {target rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set resized 0
-    set worst_left 0
+    set split 0
     foreach leaf [clock_leaf_nets] {
       lassign $leaf net inst registers
       set worst 0
@@ -529,15 +570,19 @@ proc size_slow_leaves {target rounds} {
           break
         }
       }
-      if {!$done} {
-        set worst_left [expr {max($worst_left, $worst)}]
+      if {!$done && [split_slow_leaf $net $inst $registers]} {
+        incr split
+        puts [format "Leaf slew: %s (%s, %d registers) %.1f ps at its largest size, split in two" \
+          [$net getName] $name [llength $registers] $worst]
+      } elseif {!$done} {
         puts [format "Leaf slew: %s (%s) %.1f ps at its largest size" [$net getName] $name $worst]
       }
     }
-    puts [format "Leaf slew round %d: %d leaf cells sized up" $round $resized]
-    if {!$resized} {
+    puts [format "Leaf slew round %d: %d leaf cells sized up, %d split" $round $resized $split]
+    if {!$resized && !$split} {
       break
     }
+    global_connect
     detailed_placement
   }
 }
