@@ -3123,6 +3123,162 @@ module chilaw_mtu_tb;
     end
   endtask
 
+  // Downstream output rate over packet sizes and MRUs, with mtx_ready held high
+  task automatic test_throughput();
+    int  mrus[$];
+    int  sizes[$];
+    real lowest_rate;
+    int  lowest_size;
+    int  lowest_mru;
+    real lowest_ratio;
+    int  ratio_size;
+    int  ratio_mru;
+    int  points;
+
+    // Sizes are frame lengths on tm_*, the IP length plus 14
+    mrus  = {68, 124, 576, 1000, 1492, 1500, 9000, 16379};
+    sizes = {57, 60, 64, 65, 120, 121, 122, 128, 184, 185, 186, 248, 249, 250, 256, 380, 512, 745, 759, 1000, 1205,
+             1500, 1514, 9000};
+
+    // Four sessions per MRU, fragmentation allowed
+    foreach (mrus[m]) begin
+      for (int k = 0; k < 4; k++) begin
+        write_session(4 * m + k, session_entry(16'h6000 | 16'(4 * m + k), mrus[m], 1'b1, 1'b1));
+      end
+    end
+    wait_quiet();
+
+    lowest_rate  = 2.0;
+    lowest_ratio = 1.0e9;
+    points       = 0;
+    foreach (mrus[m]) begin
+      foreach (sizes[s]) begin
+        logic [31:0] entry;
+        byte_q       packet;
+        frame_q      expected;
+        int          frames_per_packet;
+        int          words_per_packet;
+        real         wire_ns_per_packet;
+        int          sent;
+        longint      start;
+        longint      window_start;
+        longint      window_cycles;
+        bit          measuring;
+        bit          done;
+        bit          boundary;
+        longint      frames_out;
+        longint      words;
+        longint      frames;
+        longint      packets;
+        longint      input_idle;
+        longint      ready_low;
+        real         rate;
+        real         mpps;
+        real         ratio;
+
+        // Output frames of one packet and their time on a 400GbE line
+        entry              = session_entry(16'h6000 | 16'(4 * m), mrus[m], 1'b1, 1'b1);
+        packet             = stimulus::ipv4_packet(sizes[s] - 14);
+        expected           = downstream_packet(packet, entry);
+        frames_per_packet  = expected.size();
+        words_per_packet   = 0;
+        wire_ns_per_packet = 0.0;
+        foreach (expected[i]) begin
+          words_per_packet   += word_count(expected[i].data.size());
+          wire_ns_per_packet += real'(expected[i].data.size() + 20) * 8.0 / 400.0;
+        end
+
+        // Warm-up, then a window of whole packets of at least 2,000 cycles
+        // The sweep outlasts the bench watchdog, so every point sets its own limit.
+        cycle_limit  = cycle + 60000;
+        start        = cycle;
+        window_start = 0;
+        measuring    = 1'b0;
+        done         = 1'b0;
+        frames_out   = 0;
+        words        = 0;
+        frames       = 0;
+        packets      = 0;
+        input_idle   = 0;
+        ready_low    = 0;
+        send_tm(packet, 4 * m);
+        sent = 1;
+        while (!done) begin
+          while (tm_queue.size() < 2) begin
+            send_tm(stimulus::ipv4_packet(sizes[s] - 14), 4 * m + sent % 4);
+            sent++;
+          end
+          @(negedge clk);
+          boundary = 1'b0;
+          if (mtx_valid && mtx_ready && mtx_eop) begin
+            frames_out++;
+            boundary = (frames_out % frames_per_packet == 0);
+          end
+          if (measuring) begin
+            words      += longint'(mtx_valid);
+            frames     += longint'(mtx_valid && mtx_ready && mtx_eop);
+            packets    += longint'(boundary);
+            input_idle += longint'(!tm_valid);
+            ready_low  += longint'(!mtx_ready);
+            if (boundary && cycle - window_start >= 2000) begin
+              window_cycles = cycle - window_start;
+              done          = 1'b1;
+            end
+          end else if (boundary && cycle - start >= 400 && frames_out >= 2 * frames_per_packet) begin
+            measuring    = 1'b1;
+            window_start = cycle;
+          end
+          if (cycle - start > 40000) begin
+            fail($sformatf("throughput size=%0d mru=%0d: no window of whole packets within 40000 cycles",
+                           sizes[s], mrus[m]));
+            return;
+          end
+        end
+        wait_quiet();
+
+        // Window checks
+        if (input_idle != 0 || ready_low != 0) begin
+          fail($sformatf("bench error: throughput window with tm_valid low in %0d and mtx_ready low in %0d cycles",
+                         input_idle, ready_low));
+        end
+        if (words != packets * words_per_packet || frames != packets * frames_per_packet) begin
+          fail($sformatf("bench error: throughput window of %0d packets holds %0d words and %0d frames, expected %0d and %0d",
+                         packets, words, frames, packets * words_per_packet, packets * frames_per_packet));
+        end
+
+        // Rates against 400GbE
+        rate  = real'(words) / real'(window_cycles);
+        mpps  = 1000.0 * real'(frames) / (real'(window_cycles) * period_ns);
+        ratio = real'(packets) * wire_ns_per_packet / (real'(window_cycles) * period_ns);
+        $display("FIGURE throughput size=%0d mru=%0d words_per_cycle=%0.3f mpps=%0.1f ratio_400g=%0.3f ip_length=%0d frames_per_packet=%0d words_per_packet=%0d window=%0d",
+                 sizes[s], mrus[m], rate, mpps, ratio, sizes[s] - 14, frames_per_packet, words_per_packet,
+                 window_cycles);
+        points++;
+        if (rate < lowest_rate) begin
+          lowest_rate = rate;
+          lowest_size = sizes[s];
+          lowest_mru  = mrus[m];
+        end
+        if (ratio < lowest_ratio) begin
+          lowest_ratio = ratio;
+          ratio_size   = sizes[s];
+          ratio_mru    = mrus[m];
+        end
+        if (ratio < 1.0) begin
+          fail($sformatf("throughput size=%0d mru=%0d: %0.1f frames per us is below the 400GbE frame rate of its frames (ratio %0.3f)",
+                         sizes[s], mrus[m], mpps, ratio));
+        end
+      end
+    end
+    cycle_limit = cycle + 60000;
+
+    $display("FIGURE throughput_min words_per_cycle=%0.3f at size=%0d mru=%0d", lowest_rate, lowest_size, lowest_mru);
+    $display("FIGURE throughput_min_ratio_400g ratio=%0.3f at size=%0d mru=%0d", lowest_ratio, ratio_size, ratio_mru);
+    if (points != mrus.size() * sizes.size()) begin
+      fail($sformatf("throughput measured %0d of %0d points", points, mrus.size() * sizes.size()));
+    end
+  endtask
+
   // ===========================================================================
   // Main sequence
   // ===========================================================================
@@ -3256,6 +3412,7 @@ module chilaw_mtu_tb;
       "reset":        test_reset();
       "random":       test_random();
       "workload":     test_workload();
+      "throughput":   test_throughput();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
