@@ -53,7 +53,9 @@ A run is started from the pins as follows.
 5. Set ``test_mode`` to 0, write both tables again, and start traffic with a packet that begins with ``sop``.
 
 The downstream words that were inside the engine at the start are discarded. A ``mtx_*`` frame that was open is
-closed with one word that has ``eop`` set, ``empty`` 0, data 0 and ``mtx_tag`` 7. Downstream input words after
+closed with one word that has ``eop`` set, ``empty`` 0, data 0 and ``mtx_tag`` 7. The run does not wait for the
+MAC. A word that waits on ``mtx_*`` at the start, and the closing word behind it, leave when the MAC takes them,
+also after ``test_bist_done`` has risen. Downstream input words after
 the run are discarded up to the next ``sop``. Upstream frames keep flowing while the run lasts,
 and decapsulated ones leave unclamped with ``cls_tag`` 5.
 

@@ -127,7 +127,8 @@ the result. ``L`` is the IP length: the IPv4 total length (bytes 16 and 17), or 
 Rule  Condition                                                            Result                     Tag
 ====  ===================================================================  =========================  =========
 1     Entry ``valid`` is 0                                                 unchanged                  4
-2     Ethertype (bytes 12 and 13) is neither 0x0800 nor 0x86DD             unchanged                  3
+2     Ethertype (bytes 12 and 13) is neither 0x0800 nor 0x86DD, or the     unchanged                  3
+      packet is shorter than 14 bytes
 3     IPv4 with version not 4, IHL below 5, or packet shorter than         unchanged                  5
       34 bytes. IPv6 with version not 6, or packet shorter than 54 bytes
 4     ``L`` at most the MRU                                                encapsulated               0
@@ -136,8 +137,8 @@ Rule  Condition                                                            Resul
 7     Any other IPv4 packet                                                fragmented                 0
 ====  ===================================================================  =========================  =========
 
-A packet shorter than its IP length, or one whose words do not start with ``sop``, is outside this
-specification. The engine keeps framing on such input but its content is not specified.
+A packet shorter than 14 bytes has no Ethertype, whatever its unused bytes hold. A packet shorter than its IP
+length, or one whose words do not start with ``sop``, is outside this specification. The engine keeps framing on such input but its content is not specified.
 
 5.2 Encapsulation
 -----------------
@@ -203,24 +204,31 @@ Tag  Meaning
 5.5 Order and throughput
 ------------------------
 
-Frames leave in the order in which their packets arrived. Each direction sustains one word per cycle while
-``mtx_ready`` is high, so a stream of 65-byte packets, two words each, leaves as 73-byte frames at one
-packet every two cycles (600 packets per microsecond). ``tm_ready`` is low while the elastic buffer lacks
-room for the largest expansion of the words already accepted, so the buffer never overflows whatever
-``mtx_ready`` does. While ``mtx_ready`` is high, ``tm_ready`` limits the input only by the words that
-encapsulation and fragmentation add, so a stream of 65-byte packets is not limited.
+Frames leave in the order in which their packets arrived. The upstream path takes one word in every cycle.
+Downstream, with ``mtx_ready`` high, a stream of 65-byte packets, two words each, leaves as 73-byte frames at
+one word per cycle, one packet every two cycles (600 packets per microsecond). Encapsulated streams whose
+frames gain a word, and fragmented streams, leave at no less than 0.875 words per cycle, above the 400GbE rate
+of their frames. ``tm_ready`` is low while the elastic buffer lacks room for the largest expansion of the words
+already accepted, so the buffer never overflows whatever ``mtx_ready`` does. ``tm_ready`` also falls while a
+response waits (section 7.2).
 
 6 Upstream
 ==========
 
-6.1 Fixed latency
------------------
+6.1 Latency
+-----------
 
-Every ``mrx_*`` word that belongs to a frame leaves on ``cls_*`` exactly ``L_UP`` = 16 cycles after it
-was accepted, so the order and spacing of the MAC stream are kept. A decapsulated frame is eight bytes
-shorter than its input, so its output can have one word fewer: the slot of the dropped last word carries no word of the frame (a response may use it).
-Words that arrive outside a frame (before the first ``sop`` after reset) are dropped. The upstream path
-never stalls.
+Every ``mrx_*`` word that belongs to a frame leaves on ``cls_*`` ``L_UP`` = 16 cycles after it was
+accepted, so the order and spacing of the MAC stream are kept. A decapsulated frame is eight bytes shorter
+than its input, so each of its output words but the last carries the first eight bytes of the next input
+word, and its output can have one word fewer. The slot of the dropped last word carries no word of the
+frame (a response may use it).
+
+A decapsulated word without ``eop`` whose next word is accepted 13 or more cycles after it cannot leave
+before that word has arrived. It leaves 4 cycles after the next word was accepted, so in general at the later
+of 16 cycles after its own acceptance and 4 cycles after that of the next word. The next word and the words
+after it keep the latency of 16 cycles. Words that arrive outside a frame (before the first ``sop`` after
+reset) are dropped. The upstream input never stalls.
 
 6.2 Classification
 ------------------
@@ -235,7 +243,8 @@ Ethertype 0x8863                                                                
 Any other Ethertype                                                              unchanged           4
 ===============================================================================  ==================  ===
 
-A decapsulated frame is the input with bytes 12 to 21 replaced by the Ethertype 0x0800 (PPP protocol
+A frame shorter than 14 bytes has no Ethertype and takes the last row of the table, whatever its unused bytes
+hold. A decapsulated frame is the input with bytes 12 to 21 replaced by the Ethertype 0x0800 (PPP protocol
 0x0021) or 0x86DD (0x0057), so that it is eight bytes shorter. Decapsulated frames that are TCP SYNs are
 then checked and clamped as below, and can change to tag 1. While memory BIST runs, decapsulated frames
 are neither checked nor clamped and carry tag 5.
@@ -287,10 +296,12 @@ write's response has left on ``cls_*`` sees the new entry.
 6.4 Window timing
 -----------------
 
-The clamp decision for a frame must be ready before its first word leaves. The engine clamps every frame
-whose first three words arrive with at most one idle cycle between them in total, which a MAC delivering
-400GbE on this bus can hold inside a frame. A SYN frame that arrives with more idle cycles passes with tag 0,
-whatever its TCP header and options, and with unchanged bytes after decapsulation, and is counted in the late counter (section 7.4).
+The clamp decision for a frame must be ready before its first word leaves. The engine clamps every frame whose
+first three words arrive with at most one idle cycle between them in total, which a MAC delivering 400GbE on
+this bus can hold inside a frame. The first word out of such a frame leaves at most 16 cycles after the word
+that completes the TCP header, because it leaves 16 cycles after its own acceptance (section 6.1). A SYN frame
+that arrives with more idle cycles passes with tag 0, whatever its TCP header and options, and with unchanged
+bytes after decapsulation, and is counted in the late counter (section 7.4).
 
 6.5 Classifier tags
 -------------------
@@ -387,8 +398,10 @@ Command       ``tm_ready`` stays low. The packets ahead of the command leave the
               does not run.
 Pin           ``tm_ready`` goes low. The downstream words inside the engine are discarded. A ``mtx_*``
               frame that was open is closed with one word with ``eop`` set, ``empty`` 0, data 0 and
-              tag 7. BIST then runs. After it, downstream input words are discarded up to the next
-              ``sop``.
+              tag 7. BIST then runs without waiting for the MAC: a word that waits on ``mtx_*`` and
+              the closing word stay in the output registers and leave when the MAC takes them, during
+              the run or after it. After the run, downstream input words are discarded up to the
+              next ``sop``.
 ============  ====================================================================================
 
 While BIST runs, ``tm_ready`` is low, and decapsulated upstream frames whose first word arrives between the

@@ -237,6 +237,13 @@ specification.
 The clamp works when the first three words of a frame arrive with at most one idle cycle among them. A SYN that
 arrives with more idle cycles passes unclamped with tag 0 and pulses the late counter.
 
+The realignment takes the first eight bytes of the next word of a decapsulated frame from the 12 delay line stages
+behind the last one. A decapsulated word without ``eop`` that reaches the last stage with none of them valid
+waits there, because the stage's clock gate holds it while idle cycles enter, and it moves on into the shifter in
+the cycle in which the next word of its frame is in the capture register. The output slot is then free, since
+the last stage takes no word during the wait. The frame decision loads when the frame's first word is due in the
+first shifter stage, also when that word waits, because the walk result moves in step with the delay line.
+
 5 Memories
 ==========
 
@@ -779,8 +786,21 @@ most 30 output words, and rounding at the ends of packets adds at most two. ``tm
 only while at least 32 words are free.
 
 The other 96 words absorb pauses of ``mtx_ready``. When ``tm_ready`` rises again the buffer still holds about 96
-words, far more than the 12 cycles a new word takes to reach the buffer. The MAC is never starved while the
-traffic manager has packets.
+words, far more than the 12 cycles a new word takes to reach the buffer. With ``mtx_ready`` high and packets
+always waiting on ``tm_*``, the output rates below were measured by the bench test ``+test=throughput`` (run 23),
+over 192 points of packet size (57 to 9,000 bytes) and MRU (68 to 16,379). Every point lies above the 400GbE
+frame rate of its own frames, counted with 20 bytes of preamble and gap.
+
+=====================================================  =================  =====================================
+Stream                                                 Words per cycle    Lowest ratio to the 400GbE rate
+=====================================================  =================  =====================================
+Packets that keep their word count                     1.000              1.020 (57-byte packets, 65-byte frames)
+Packets that gain a word at encapsulation              0.875 to 0.965     1.218 (185 bytes)
+Fragmented packets                                     0.875 to 1.000     1.149 (1,205 bytes at MRU 124)
+=====================================================  =================  =====================================
+
+The lowest rate, 0.875 words per cycle, is reached by 380-byte packets (six words to seven) and by fragmented
+streams at MRU 124 and 576.
 
 8.7 Transmit skid
 -----------------
