@@ -15,6 +15,9 @@ package chilaw_mtu_model;
   localparam int          OPTION_WINDOW     = 24;
   localparam int          MRU_MINIMUM       = 68;
   localparam int          UPSTREAM_LATENCY  = 16;
+  // An upstream output word that carries bytes of the next input word keeps
+  // the fixed latency when that word arrives at most this many cycles later
+  localparam int          UPSTREAM_IN_TIME  = 12;
 
   localparam logic [15:0] ETHERTYPE_IPV4    = 16'h0800;
   localparam logic [15:0] ETHERTYPE_IPV6    = 16'h86dd;
@@ -487,6 +490,18 @@ package chilaw_mtu_model;
 
   function automatic upstream_result upstream_frame(byte_q data, logic [15:0] clamp, bit bist_running, bit late);
     return upstream_model::run(data, clamp, bist_running, late);
+  endfunction
+
+  // Last input word that a word of the output frame takes bytes from. Output
+  // byte i of a decapsulated frame is input byte i + 8 from byte 14 on.
+  function automatic int upstream_source_word(int output_word, int input_length, bit decapsulated);
+    /*verilator no_inline_task*/
+    int last_byte;
+    last_byte = 64 * output_word + 63 + (decapsulated ? 8 : 0);
+    if (last_byte > input_length - 1) begin
+      last_byte = input_length - 1;
+    end
+    return last_byte / 64;
   endfunction
 
   // ---------------------------------------------------------------------------

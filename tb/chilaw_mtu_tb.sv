@@ -98,11 +98,13 @@ module chilaw_mtu_tb;
     int     word_gap_percent;
     bit     cut;
     longint word_edges[$];
+    byte_q  fill;
   endclass
 
   class mrx_item;
     byte_q data;
     int    gaps[$];
+    byte_q fill;
   endclass
 
   class up_record;
@@ -116,12 +118,17 @@ module chilaw_mtu_tb;
     bit           seen_eop[$];
     logic [5:0]   seen_empty[$];
     longint       first_out_edge;
+    bit           decapsulated;
+    bit           first_waited;
+    int           waiting_words;
+    bit           verify_due;
   endclass
 
   class up_slot;
     longint   due;
     up_record record;
     int       word;
+    longint   latest;
   endclass
 
   class down_expected;
@@ -157,9 +164,14 @@ module chilaw_mtu_tb;
     longint seen_edge;
   endclass
 
+  // early, settle and tail: cycles before the start, after the start and on
+  // either side of the rise of test_bist_done in which tag 5 is optional
   class bist_window;
     longint start;
     longint done;
+    int     early;
+    int     settle;
+    int     tail;
   endclass
 
   // ===========================================================================
@@ -261,13 +273,21 @@ module chilaw_mtu_tb;
       return result;
     endfunction
 
-    static function logic [511:0] input_word(byte_q data, int index);
+    // Unused lanes of a last word take the bytes of fill at their packet
+    // position where fill has them, else random bytes
+    static function logic [511:0] input_word(byte_q data, byte_q fill, int index);
       logic [511:0] word;
       int           position;
       for (int i = 0; i < 64; i++) begin
         /*verilator unroll_disable*/
         position = 64 * index + i;
-        word[511 - 8 * i -: 8] = (position < data.size()) ? data[position] : random_byte();
+        if (position < data.size()) begin
+          word[511 - 8 * i -: 8] = data[position];
+        end else if (position < fill.size()) begin
+          word[511 - 8 * i -: 8] = fill[position];
+        end else begin
+          word[511 - 8 * i -: 8] = random_byte();
+        end
       end
       return word;
     endfunction
@@ -422,6 +442,18 @@ module chilaw_mtu_tb;
       return result;
     endfunction
 
+    // 130-byte SYN, IHL 15, options of 23 NOPs, MSS 9000 and a NOP. After
+    // decapsulation the checksum is at bytes 90 and 91 and the MSS value at 119
+    // and 120, both in the second word. Checksum 0x2c8e becomes 0x3caf when
+    // the MSS is clamped to 536.
+    static function byte_q second_word_syn(logic [15:0] session_id);
+      byte_q result;
+      result     = pppoe_frame(tcp_ipv4_frame(15, 12, mss_options(28, 23, 16'd9000), 0, 8'h02, 16'h2c8e), 0);
+      result[16] = session_id[15:8];
+      result[17] = session_id[7:0];
+      return result;
+    endfunction
+
     // MSS, SACK permitted, timestamps, NOP, window scale: 20 bytes, no EOL
     static function byte_q common_syn_options(logic [15:0] mss);
       byte_q result;
@@ -502,6 +534,7 @@ module chilaw_mtu_tb;
   bit          mrx_hold;
   up_record    mrx_record;
   up_slot      up_slots[$];
+  up_slot      up_waiting[$];
   bit          up_open;
 
   // downstream scoreboard
@@ -514,6 +547,10 @@ module chilaw_mtu_tb;
   logic         mtx_ready_previous;
   logic [511:0] mtx_data_previous;
   logic [10:0]  mtx_side_previous;
+  longint       mtx_words_taken;
+  longint       mtx_take_limit;
+  bit           mtx_hold_strict;
+  int           cut_frame_words;
 
   // configuration and tables
   table_state        tables;
@@ -530,6 +567,7 @@ module chilaw_mtu_tb;
   bit          bist_pin_previous;
   longint      bist_start_edge;
   bit          bist_pin_flush;
+  bit          bist_close_pending;
   int          bist_cut_words;
   int          mbist_cycles_max;
   int          mbist_cycles_last;
@@ -661,6 +699,7 @@ module chilaw_mtu_tb;
     response_seen_queue.delete();
     bist_busy_pending = 0;
     up_slots.delete();
+    up_waiting.delete();
     mrx_record = null;
     up_open    = 1'b0;
     if (bist_active) begin
@@ -675,7 +714,8 @@ module chilaw_mtu_tb;
       bist_windows[$].done = cycle;
       bist_active          = 1'b0;
     end
-    bist_pin_flush    = 1'b0;
+    bist_pin_flush     = 1'b0;
+    bist_close_pending = 1'b0;
     tm_cut_window     = 1'b0;
     drop_count        = 32'd0;
     late_count        = 32'd0;
@@ -773,13 +813,13 @@ module chilaw_mtu_tb;
     foreach (bist_windows[i]) begin
       bist_window window;
       window = bist_windows[i];
-      if (start < window.start) begin
+      if (start < window.start - window.early) begin
         continue;
       end
-      if (window.done >= 0 && start > window.done + 30) begin
+      if (window.done >= 0 && start > window.done + window.tail) begin
         continue;
       end
-      if (start >= window.start + 300 && (window.done < 0 || start < window.done - 30)) begin
+      if (start >= window.start + window.settle && (window.done < 0 || start < window.done - window.tail)) begin
         return 2;
       end
       return 1;
@@ -796,9 +836,12 @@ module chilaw_mtu_tb;
     change.start  = start;
     change.finish = -1;
     clamp_changes.push_back(change);
-    window       = new();
-    window.start = start;
-    window.done  = -1;
+    window        = new();
+    window.start  = start;
+    window.done   = -1;
+    window.early  = 0;
+    window.settle = 300;
+    window.tail   = 30;
     bist_windows.push_back(window);
   endfunction
 
@@ -886,7 +929,7 @@ module chilaw_mtu_tb;
     end
 
     // Held word
-    if (mtx_valid_previous && !mtx_ready_previous && !bist_pin_flush) begin
+    if (mtx_valid_previous && !mtx_ready_previous && (!bist_pin_flush || mtx_hold_strict)) begin
       if (!mtx_valid || mtx_data !== mtx_data_previous || {mtx_sop, mtx_eop, mtx_empty, mtx_tag} !== mtx_side_previous) begin
         fail("mtx word changed or withdrawn while mtx_ready was low");
       end
@@ -906,6 +949,7 @@ module chilaw_mtu_tb;
 
     if (transfer) begin
       rate_sent++;
+      mtx_words_taken++;
       if (mtx_tag == MTX_CUT) begin
         if (!bist_pin_flush) begin
           fail("mtx word with tag 7 outside a BIST start from the pin");
@@ -916,11 +960,16 @@ module chilaw_mtu_tb;
                          mtx_sop, mtx_eop, mtx_empty, mtx_data != '0));
         end else begin
           mtx_open.aborted = 1'b1;
+          cut_frame_words  = mtx_open.words.size();
           down_seen_queue.push_back(mtx_open);
           mtx_open = null;
           bist_cut_words++;
           compare_downstream();
           drop_old_epoch();
+          if (bist_close_pending) begin
+            bist_close_pending = 1'b0;
+            bist_pin_flush     = 1'b0;
+          end
         end
       end else begin
         if (mtx_sop) begin
@@ -1135,7 +1184,7 @@ module chilaw_mtu_tb;
       tm_sop     <= (tm_word == 0);
       tm_eop     <= last;
       tm_empty   <= last ? 6'(empty_of(tm_current.data.size())) : 6'd0;
-      tm_data    <= stimulus::input_word(tm_current.data, tm_word);
+      tm_data    <= stimulus::input_word(tm_current.data, tm_current.fill, tm_word);
       tm_session <= (tm_word == 0) ? 12'(tm_current.session) : 12'(stimulus::random32());
       tm_config  <= (tm_word == 0) ? tm_current.config_packet : stimulus::random32() % 2 == 1;
     end else begin
@@ -1173,10 +1222,25 @@ module chilaw_mtu_tb;
     end
     slot        = new();
     slot.due    = cycle + longint'(UPSTREAM_LATENCY);
+    slot.latest = slot.due;
     slot.record = mrx_record;
     slot.word   = mrx_record.edges.size();
     up_slots.push_back(slot);
     mrx_record.edges.push_back(cycle);
+    if (slot.word == 0) begin
+      upstream_result first;
+      first                   = upstream_frame(mrx_record.data, 16'h0000, 1'b0, 1'b0);
+      mrx_record.decapsulated = first.decapsulated;
+    end
+
+    // An output word that waits for this word may leave up to the latency after it
+    foreach (up_waiting[i]) begin
+      bit same;
+      same = (up_waiting[i].record == mrx_record);
+      if (same && up_waiting[i].latest < 0) begin
+        up_waiting[i].latest = cycle + longint'(UPSTREAM_LATENCY);
+      end
+    end
     if (mrx_eop) begin
       upstream_result shape;
       shape                = upstream_frame(mrx_record.data, 16'h0000, 1'b0, 1'b0);
@@ -1220,7 +1284,7 @@ module chilaw_mtu_tb;
       mrx_sop   <= (mrx_word == 0);
       mrx_eop   <= last;
       mrx_empty <= last ? 6'(empty_of(mrx_current.data.size())) : 6'd0;
-      mrx_data  <= stimulus::input_word(mrx_current.data, mrx_word);
+      mrx_data  <= stimulus::input_word(mrx_current.data, mrx_current.fill, mrx_word);
     end else begin
       if (mrx_current != null) begin
         mrx_gap--;
@@ -1333,9 +1397,10 @@ module chilaw_mtu_tb;
                      record.data.size(), alternatives[0].out.tag, idle, first_why));
     end
 
-    // Latency from the word that completes the TCP header
+    // Latency from the word that completes the TCP header, where the first
+    // output word had its bytes in time
     shape = upstream_frame(record.data, 16'h0000, 1'b0, 1'b0);
-    if (shape.tcp && record.seen_data.size() > 0) begin
+    if (shape.tcp && record.seen_data.size() > 0 && !record.first_waited) begin
       int word;
       word = (shape.tcp_header_end + 8) / 64;
       if (word < record.edges.size()) begin
@@ -1371,41 +1436,105 @@ module chilaw_mtu_tb;
     compare_responses();
   endfunction
 
+  function automatic void take_upstream_word(up_record record, int word);
+    if (word == 0) begin
+      record.first_out_edge = cycle;
+    end
+    record.seen_data.push_back(cls_data);
+    record.seen_tag.push_back(cls_tag);
+    record.seen_sop.push_back(cls_sop);
+    record.seen_eop.push_back(cls_eop);
+    record.seen_empty.push_back(cls_empty);
+    up_open = !cls_eop;
+    if (cls_eop && measure) begin
+      up_eop_times.push_back($realtime);
+    end
+  endfunction
+
+  // An output word leaves exactly at the latency when the next input word,
+  // whose first bytes it carries, arrived at most UPSTREAM_IN_TIME cycles
+  // after its own input word. Otherwise it may wait for that word.
+  function automatic bit may_wait(up_record record, int word);
+    int  known_length;
+    int  source;
+    bit  last;
+    last = record.complete && word == record.edges.size() - 1;
+    if (!record.decapsulated || last) begin
+      return 1'b0;
+    end
+    known_length = record.complete ? record.data.size() : 64 * (word + 2);
+    source       = upstream_source_word(word, known_length, 1'b1);
+    if (source <= word) begin
+      return 1'b0;
+    end
+    if (record.edges.size() > source && record.edges[source] - record.edges[word] <= longint'(UPSTREAM_IN_TIME)) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void upstream_word_done(up_record record);
+    record.waiting_words--;
+    if (record.waiting_words == 0 && record.verify_due) begin
+      verify_upstream(record);
+    end
+  endfunction
+
   function automatic void cls_monitor();
     up_slot slot;
-    slot = null;
+    bit     taken;
+    slot  = null;
+    taken = 1'b0;
     if (cls_valid && !cls_ready) begin
       drop_count++;
     end
     if (up_slots.size() > 0 && up_slots[0].due == cycle) begin
       slot = up_slots.pop_front();
     end
+
+    // Words that wait for a late input word leave first, in order
+    if (up_waiting.size() > 0) begin
+      up_slot waiting;
+      waiting = up_waiting[0];
+      if (cls_valid && cls_tag != CLS_RESPONSE) begin
+        void'(up_waiting.pop_front());
+        take_upstream_word(waiting.record, waiting.word);
+        taken = 1'b1;
+        upstream_word_done(waiting.record);
+      end else if (waiting.latest >= 0 && cycle >= waiting.latest) begin
+        void'(up_waiting.pop_front());
+        fail($sformatf("cls word %0d of a frame missing %0d cycles after the mrx word whose bytes it carries",
+                       waiting.word, UPSTREAM_LATENCY));
+        upstream_word_done(waiting.record);
+      end
+    end
+
     if (slot != null) begin
       up_record record;
       bit       present;
       record  = slot.record;
       present = !record.complete || slot.word < record.words_out;
       if (present) begin
-        if (!cls_valid) begin
+        if (!taken && cls_valid && cls_tag != CLS_RESPONSE) begin
+          take_upstream_word(record, slot.word);
+        end else if (may_wait(record, slot.word)) begin
+          slot.latest = -1;
+          if (record.edges.size() > slot.word + 1) begin
+            slot.latest = record.edges[slot.word + 1] + longint'(UPSTREAM_LATENCY);
+          end
+          record.waiting_words++;
+          record.first_waited = record.first_waited || slot.word == 0;
+          up_waiting.push_back(slot);
+          if (cls_valid && !taken) begin
+            response_word();
+          end
+        end else if (taken || !cls_valid) begin
           fail($sformatf("cls word %0d of a frame missing %0d cycles after its mrx word", slot.word,
                          UPSTREAM_LATENCY));
-        end else if (cls_tag == CLS_RESPONSE) begin
-          fail("configuration response in the slot of an upstream word");
         end else begin
-          if (slot.word == 0) begin
-            record.first_out_edge = cycle;
-          end
-          record.seen_data.push_back(cls_data);
-          record.seen_tag.push_back(cls_tag);
-          record.seen_sop.push_back(cls_sop);
-          record.seen_eop.push_back(cls_eop);
-          record.seen_empty.push_back(cls_empty);
-          up_open = !cls_eop;
-          if (cls_eop && measure) begin
-            up_eop_times.push_back($realtime);
-          end
+          fail("configuration response in the slot of an upstream word");
         end
-      end else if (cls_valid) begin
+      end else if (cls_valid && !taken) begin
         if (cls_tag != CLS_RESPONSE) begin
           fail("cls word in the slot of a dropped last word");
         end else begin
@@ -1413,9 +1542,13 @@ module chilaw_mtu_tb;
         end
       end
       if (record.complete && slot.word == record.edges.size() - 1) begin
-        verify_upstream(record);
+        if (record.waiting_words == 0) begin
+          verify_upstream(record);
+        end else begin
+          record.verify_due = 1'b1;
+        end
       end
-    end else if (cls_valid) begin
+    end else if (cls_valid && !taken) begin
       if (cls_tag != CLS_RESPONSE) begin
         fail($sformatf("cls word (tag %0d sop %b) with no mrx word %0d cycles before", cls_tag, cls_sop,
                        UPSTREAM_LATENCY));
@@ -1446,6 +1579,9 @@ module chilaw_mtu_tb;
     down_epoch++;
     tables.clear();
     add_clamp_zero(cycle);
+    bist_windows[$].early  = 8;
+    bist_windows[$].settle = 8;
+    bist_windows[$].tail   = 8;
   endfunction
 
   function automatic void bist_monitor();
@@ -1478,12 +1614,18 @@ module chilaw_mtu_tb;
             clamp_changes[i].finish = cycle + 30;
           end
         end
+        // A cut frame whose words the MAC has not yet taken is closed when it
+        // takes them, which may be after the run
         if (bist_pin_flush) begin
-          bist_pin_flush = 1'b0;
-          drop_old_epoch();
-          if (mtx_open != null) begin
-            fail("mtx frame left open after a BIST start from the pin");
-            mtx_open = null;
+          if (mtx_open != null && mtx_valid) begin
+            bist_close_pending = 1'b1;
+          end else begin
+            bist_pin_flush = 1'b0;
+            drop_old_epoch();
+            if (mtx_open != null) begin
+              fail("mtx frame left open after a BIST start from the pin");
+              mtx_open = null;
+            end
           end
         end
       end
@@ -1538,6 +1680,9 @@ module chilaw_mtu_tb;
       end
     end else begin
       next_cls = 1'b1;
+    end
+    if (mtx_take_limit >= 0 && mtx_words_taken >= mtx_take_limit) begin
+      next_mtx = 1'b0;
     end
     mtx_ready <= next_mtx;
     cls_ready <= next_cls;
@@ -1635,7 +1780,8 @@ module chilaw_mtu_tb;
     frame_open = (mtx_open != null);
     return !tm_busy && tm_queue.size() == 0 && !mrx_busy && mrx_queue.size() == 0 &&
            down_queue.size() == 0 && down_seen_queue.size() == 0 && !frame_open &&
-           response_queue.size() == 0 && response_seen_queue.size() == 0 && up_slots.size() == 0 && !bist_active;
+           response_queue.size() == 0 && response_seen_queue.size() == 0 && up_slots.size() == 0 && up_waiting.size() == 0 && !bist_active &&
+           !bist_close_pending;
   endfunction
 
   task automatic wait_quiet(int limit = 20000);
@@ -1653,10 +1799,11 @@ module chilaw_mtu_tb;
       end
       waited++;
       if (waited > limit) begin
-        fail($sformatf("traffic did not settle: tm queue %0d busy %0b, mrx queue %0d, expected mtx frames %0d, seen mtx frames %0d, open %0b, expected responses %0d, seen responses %0d, upstream slots %0d, BIST %0b",
+        fail($sformatf("traffic did not settle: tm queue %0d busy %0b, mrx queue %0d, expected mtx frames %0d, seen mtx frames %0d, open %0b, expected responses %0d, seen responses %0d, upstream slots %0d, BIST %0b, cut frame open %0b",
                        tm_queue.size(), tm_current != null, mrx_queue.size(), down_queue.size(),
                        down_seen_queue.size(), mtx_open != null, response_queue.size(),
-                       response_seen_queue.size(), up_slots.size(), bist_active));
+                       response_seen_queue.size(), up_slots.size() + up_waiting.size(), bist_active,
+                       bist_close_pending));
         return;
       end
     end
@@ -1709,9 +1856,10 @@ module chilaw_mtu_tb;
   // Model self-test
   // ===========================================================================
   function automatic void model_self_test();
-    byte_q       header;
-    frame_q      frames;
-    byte_q       packet;
+    byte_q          header;
+    frame_q         frames;
+    byte_q          packet;
+    upstream_result result;
     header = {8'h45, 8'h00, 8'h00, 8'h73, 8'h00, 8'h00, 8'h40, 8'h00, 8'h40, 8'h11, 8'h00, 8'h00,
               8'hc0, 8'ha8, 8'h00, 8'h01, 8'hc0, 8'ha8, 8'h00, 8'hc7};
     if (header_checksum(header, 0, 20) != 16'hb861) begin
@@ -1724,6 +1872,46 @@ module chilaw_mtu_tb;
     frames = downstream_packet(packet, session_entry(16'h1234, 1492, 1'b1, 1'b1));
     if (frames.size() != 2 || frames[1].data.size() != 50 || frames[0].data.size() != 22 + 20 + 1472) begin
       fail("model: 1500 bytes at MRU 1492 does not give 1514 and 50-byte fragments");
+    end
+
+    // Top MRU: F = 16,360, so 16,381 bytes leave as 16,380 and 21
+    packet = stimulus::ipv4_packet(16381);
+    frames = downstream_packet(packet, session_entry(16'h1234, 16380, 1'b1, 1'b1));
+    if (frames.size() != 2 || frames[0].data.size() != 16402 || frames[1].data.size() != 43 ||
+        get16(frames[0].data, 24) != 16'd16380 || get16(frames[0].data, 28) != 16'h2000 ||
+        get16(frames[1].data, 18) != 16'd23 || get16(frames[1].data, 24) != 16'd21 ||
+        get16(frames[1].data, 28) != 16'h07fd) begin
+      fail("model: 16,381 bytes at MRU 16,380 does not give total lengths 16,380 and 21, offset 2,045");
+    end
+    packet = stimulus::ipv4_packet(65535);
+    frames = downstream_packet(packet, session_entry(16'h1234, 16383, 1'b1, 1'b1));
+    begin
+      int payload;
+      payload = 0;
+      foreach (frames[i]) begin
+        payload += int'(get16(frames[i].data, 24)) - 20;
+      end
+      if (frames.size() != 5 || payload != 65515 || get16(frames[4].data, 28) != 16'd8180) begin
+        fail("model: 65,535 bytes at MRU 16,383 does not give five fragments of 65,515 payload bytes");
+      end
+    end
+
+    // No Ethertype below 14 bytes
+    frames = downstream_packet(slice(stimulus::ipv4_packet(40), 0, 13), session_entry(16'h1234, 1500, 1'b1, 1'b1));
+    if (frames.size() != 1 || frames[0].tag != MTX_NOT_IP || frames[0].data.size() != 13) begin
+      fail("model: a 13-byte packet does not leave unchanged with tag 3");
+    end
+    result = upstream_frame(slice(stimulus::pppoe_frame(stimulus::ipv4_packet(40), 1), 0, 13), 16'h0000, 1'b0, 1'b0);
+    if (result.out.tag != CLS_NOT_PPPOE) begin
+      fail("model: a 13-byte upstream frame does not get tag 4");
+    end
+
+    // Clamp in the second output word
+    packet = stimulus::second_word_syn(16'h0010);
+    result = upstream_frame(packet, 16'h8218, 1'b0, 1'b0);
+    if (packet.size() != 130 || result.out.tag != CLS_NORMAL || get16(result.out.data, 119) != 16'h0218 ||
+        get16(result.out.data, 90) != 16'h3caf) begin
+      fail("model: the 130-byte SYN is not clamped to 536 with checksum 3caf");
     end
   endfunction
 
@@ -3124,6 +3312,340 @@ module chilaw_mtu_tb;
   endtask
 
   // ===========================================================================
+  // Top MRU, long idle gaps, short frames and the mbist mode
+  // ===========================================================================
+  // IPv4 fragmentation at MRUs of 16,379 to 16,383, total lengths up to 65,535
+  // and fragment offsets up to 8,190
+  task automatic test_fragment_top_mru();
+    int mrus[$];
+
+    mrus = {16379, 16380, 16381, 16382, 16383};
+    foreach (mrus[i]) begin
+      write_session(40 + i, session_entry(16'h5140 | 16'(i), mrus[i], 1'b1, 1'b1));
+    end
+    wait_quiet();
+
+    foreach (mrus[i]) begin
+      int size;
+      size = ((mrus[i] - 20) / 8) * 8;
+      send_tm(stimulus::ipv4_packet(mrus[i]), 40 + i);
+      send_tm(stimulus::ipv4_packet(mrus[i] + 1), 40 + i);
+      send_tm(stimulus::ipv4_packet(16381), 40 + i);
+      send_tm(stimulus::ipv4_packet(2 * size + 21), 40 + i);
+      send_tm(stimulus::ipv4_packet(65535), 40 + i);
+      send_tm(stimulus::ipv4_packet(16395, 5, 1'b0, 1'b0, 6145), 40 + i);
+      send_tm(stimulus::ipv4_packet(17535, 5, 1'b0, 1'b1, 6000), 40 + i);
+      wait_quiet();
+    end
+  endtask
+
+  // Idle cycles inside decapsulated frames beyond the reach of the fixed latency
+  task automatic test_long_gap();
+    byte_q frame_bytes;
+    byte_q options;
+    int    gaps[$];
+    int    idle[$];
+
+    configure_range(0, 16);
+    wait_quiet();
+
+    // 72-byte frame: the only output word carries the last 8 bytes of word 1
+    idle = {11, 12, 13, 14, 15, 16, 20, 100};
+    foreach (idle[i]) begin
+      frame_bytes = stimulus::pppoe_frame(stimulus::ipv4_packet(50), i);
+      gaps        = {0, idle[i]};
+      send_mrx_gaps(frame_bytes, gaps);
+      wait_quiet();
+      send_mrx_gaps(frame_bytes, gaps);
+      send_mrx(stimulus::pppoe_frame(stimulus::ipv4_packet(stimulus::random_range(20, 200)), i), 0);
+      send_mrx(stimulus::pppoe_frame(slice(stimulus::ipv4_packet(100), 0, 62), i), 0);
+      gaps = {0, idle[i]};
+      send_mrx_gaps(stimulus::pppoe_frame(slice(stimulus::ipv4_packet(100), 0, 62), i), gaps);
+    end
+    wait_quiet();
+
+    // 256-byte frames, 12 to 16 idle cycles before later words
+    for (int word = 1; word < 4; word++) begin
+      for (int count = 12; count <= 16; count++) begin
+        gaps       = {0, 0, 0, 0};
+        gaps[word] = count;
+        send_mrx_gaps(stimulus::pppoe_frame(stimulus::ipv4_packet(234), count), gaps);
+        send_mrx_gaps(stimulus::pppoe_frame(stimulus::ipv6_packet(194), count), gaps);
+      end
+    end
+    for (int count = 12; count <= 16; count++) begin
+      gaps = {0, count, count, count};
+      send_mrx_gaps(stimulus::pppoe_frame(stimulus::ipv4_packet(234), 5), gaps);
+      gaps = {0, count, 0, 40};
+      send_mrx_gaps(stimulus::pppoe_frame(stimulus::ipv4_packet(234), 6), gaps);
+    end
+    wait_quiet();
+
+    // SYNs: a gap before word 3 leaves the clamp in force, one before word 1 or 2 makes the SYN late
+    options = stimulus::common_syn_options(16'd9000);
+    for (int count = 12; count <= 16; count += 2) begin
+      frame_bytes = stimulus::pppoe_frame(stimulus::tcp_ipv4_frame(5, 10, options, 174, 8'h02, 16'(stimulus::random32())), 7);
+      gaps        = {0, 0, 0, count};
+      send_mrx_gaps(frame_bytes, gaps);
+      gaps = {0, 0, count, 0};
+      send_mrx_gaps(frame_bytes, gaps);
+    end
+    frame_bytes = stimulus::pppoe_frame(stimulus::tcp_ipv4_frame(5, 10, options, 20, 8'h02, 16'h5a5a), 8);
+    gaps        = {0, 13};
+    send_mrx_gaps(frame_bytes, gaps);
+
+    // Frames left unchanged keep the fixed latency on every word
+    gaps = {0, 20, 0, 30};
+    send_mrx_gaps(stimulus::other_packet(16'h0800, 250), gaps);
+    send_mrx_gaps(stimulus::other_packet(16'h8863, 250), gaps);
+    wait_quiet();
+    read_status();
+    wait_quiet();
+
+    // Random frames with long and short gaps, and responses in between. Status
+    // reads would race the late counter here, so session reads are used.
+    for (int i = 0; i < 80; i++) begin
+      frame_bytes = stimulus::random_upstream(16);
+      gaps        = {stimulus::random_range(0, 3)};
+      for (int word = 1; word < word_count(frame_bytes.size()); word++) begin
+        case (stimulus::random_range(0, 5))
+          0:       gaps.push_back(stimulus::random_range(12, 40));
+          1:       gaps.push_back(stimulus::random_range(1, 11));
+          default: gaps.push_back(0);
+        endcase
+      end
+      send_mrx_gaps(frame_bytes, gaps);
+      if (i % 20 == 10) begin
+        byte_q packet;
+        add_command(packet, OP_SESSION_READ, 16'(i % 16), 32'd0);
+        send_tm(packet, 0, 1'b1);
+      end
+    end
+    wait_quiet(40000);
+    read_status();
+    wait_quiet();
+  endtask
+
+  // Packets shorter than 14 bytes have no Ethertype. The don't-care lanes of
+  // their one word hold the rest of a packet that the engine would change.
+  task automatic test_short_frames();
+    byte_q       fill;
+    logic [15:0] ethertypes[$];
+
+    configure_range(0, 16);
+    write_session(16, session_entry(16'h7016, 1500, 1'b0, 1'b1));
+    wait_quiet();
+
+    // Downstream: tag 3, or tag 4 on an invalid entry
+    ethertypes = {16'h0800, 16'h86dd, 16'h8864, 16'h8863, 16'h0806};
+    for (int length = 1; length <= 14; length++) begin
+      foreach (ethertypes[i]) begin
+        case (ethertypes[i])
+          16'h0800: fill = stimulus::ipv4_packet(40);
+          16'h86dd: fill = stimulus::ipv6_packet(8);
+          default:  fill = stimulus::other_packet(ethertypes[i], 60);
+        endcase
+        send_tm(slice(fill, 0, length), length % 16);
+        tm_queue[$].fill = fill;
+      end
+      send_tm(slice(fill, 0, length), 16);
+      tm_queue[$].fill = fill;
+    end
+    wait_quiet();
+
+    // Upstream: tag 4 below 14 bytes, then tags 3 and 2 up to 21 bytes
+    for (int length = 1; length <= 22; length++) begin
+      fill = stimulus::pppoe_frame(stimulus::ipv4_packet(40), length % 16);
+      send_mrx(slice(fill, 0, length), 0);
+      mrx_queue[$].fill = fill;
+      fill = stimulus::pppoe_frame(stimulus::ipv6_packet(8), length % 16);
+      send_mrx(slice(fill, 0, length), 1);
+      mrx_queue[$].fill = fill;
+      fill = stimulus::other_packet(16'h8863, 60);
+      send_mrx(slice(fill, 0, length), 0);
+      mrx_queue[$].fill = fill;
+      fill = stimulus::other_packet(16'h0800, 60);
+      send_mrx(slice(fill, 0, length), 2);
+      mrx_queue[$].fill = fill;
+    end
+    wait_quiet();
+  endtask
+
+  // Traffic and configuration in the mbist mode, then upstream frames through
+  // a pin-started run in it
+  task automatic test_mbist_traffic();
+    byte_q  syn;
+    byte_q  udp;
+    byte_q  packet;
+    byte_q  options;
+    int     session;
+    int     gaps[$];
+    longint frames_before;
+
+    test_mode    = 1'b1;
+    test_scan_en = 1'b0;
+    cycles(2);
+    configure_range(0, 16);
+    write_clamp(16'h010, 16'h8218);
+    write_clamp(16'h011, 16'h83e8);
+    wait_quiet();
+
+    // SYN of ID 0x0010 clamped in its second output word, next to UDP frames of ID 0x0011
+    syn     = stimulus::second_word_syn(16'h0010);
+    udp     = stimulus::pppoe_frame(stimulus::ipv4_packet(80), 16'h011);
+    udp[16] = 8'h00;
+    send_mrx(udp, 0);
+    gaps = {20, 0, 0};
+    send_mrx_gaps(syn, gaps);
+    send_mrx(udp, 30);
+    gaps = {30, 0, 0};
+    send_mrx_gaps(syn, gaps);
+    send_mrx(udp, 30);
+    wait_quiet();
+
+    // Clamped SYNs of one to three words, random traffic both ways
+    for (int ihl = 5; ihl <= 15; ihl += 5) begin
+      for (int position = 0; position <= 20; position += 4) begin
+        options = stimulus::mss_options(24, position, 16'd9000);
+        send_mrx(stimulus::pppoe_frame(stimulus::tcp_ipv4_frame(ihl, 11, options, stimulus::random_range(0, 100), 8'h02,
+                                                                16'(stimulus::random32())), stimulus::random_range(0, 15)),
+                 stimulus::random_range(0, 2));
+      end
+    end
+    for (int i = 0; i < 60; i++) begin
+      packet = stimulus::random_downstream(16, session);
+      send_tm(packet, session, 1'b0, stimulus::random_range(0, 2), 10);
+      send_mrx(stimulus::random_upstream(16), stimulus::random_range(0, 4), 15);
+    end
+    read_status();
+    wait_quiet();
+
+    // Pin start: 222-byte decapsulated frames (four words in) and others get tag 5 on every word
+    frames_before   = bist_frames_checked;
+    test_bist_start = 1'b1;
+    @(negedge clk);
+    test_bist_start = 1'b0;
+    cycles(12);
+    for (int i = 0; i < 40; i++) begin
+      send_mrx(stimulus::pppoe_frame(stimulus::ipv4_packet(208), i % 16), stimulus::random_range(2, 20));
+      send_mrx(stimulus::random_upstream(16), stimulus::random_range(2, 20), 15);
+    end
+    while (bist_active) begin
+      @(negedge clk);
+    end
+    wait_quiet();
+    if (bist_frames_checked - frames_before < 60) begin
+      fail($sformatf("bench error: %0d upstream frames inside the run in the mbist mode, expected 60 or more",
+                     bist_frames_checked - frames_before));
+    end
+
+    configure_range(0, 16);
+    wait_quiet();
+    for (int i = 0; i < 20; i++) begin
+      packet = stimulus::random_downstream(16, session);
+      send_tm(packet, session, 1'b0, 0, 10);
+      send_mrx(stimulus::random_upstream(16), stimulus::random_range(0, 4), 15);
+    end
+    wait_quiet();
+    test_mode = 1'b0;
+  endtask
+
+  // Pin start in the mbist mode while the MAC holds a word of an open frame.
+  // The held word and the closing word leave when the MAC takes them, and the
+  // run does not wait for that.
+  task automatic test_bist_pin_stall();
+    int stalls[3];
+
+    stalls       = '{100, 3000, 8000};
+    test_mode    = 1'b1;
+    test_scan_en = 1'b0;
+    cycles(2);
+    foreach (stalls[round]) begin
+      longint taken;
+      longint start_edge;
+      longint frames_before;
+      int     cut_before;
+      int     syn_count;
+
+      configure_range(0, 16);
+      wait_quiet();
+      taken          = mtx_words_taken;
+      cut_before     = bist_cut_words;
+      frames_before  = bist_frames_checked;
+      mtx_take_limit = taken + 5;
+      send_tm(stimulus::ipv4_packet(1400), 2);
+      syn_count = ((stalls[round] > 3000) ? stalls[round] : 3000) / 40 + 20;
+      for (int i = 0; i < syn_count; i++) begin
+        send_mrx(stimulus::pppoe_frame(stimulus::tcp_ipv4_frame(5, 5, no_options, 0, 8'h02, 16'(stimulus::random32())), i % 16),
+                 39);
+      end
+
+      // Five words taken, then the start 3 cycles later
+      while (mtx_words_taken < taken + 5) begin
+        @(negedge clk);
+      end
+      cycles(2);
+      test_bist_start = 1'b1;
+      @(negedge clk);
+      test_bist_start = 1'b0;
+      start_edge      = bist_start_edge;
+      if (!bist_active || start_edge != cycle) begin
+        fail("bench error: the pin start was not seen at its edge");
+      end
+      if (mtx_valid !== 1'b1) begin
+        fail("no mtx word waiting on the stalled MAC at the pin start");
+      end
+      mtx_hold_strict = 1'b1;
+
+      while (cycle < start_edge + longint'(stalls[round])) begin
+        if (bist_active && cycle > start_edge + 6000) begin
+          fail($sformatf("test_bist_done not high 6000 cycles after a pin start, mtx_ready low for %0d cycles",
+                         stalls[round]));
+          break;
+        end
+        @(negedge clk);
+      end
+      mtx_take_limit = -1;
+
+      // The held word, then the closing word
+      for (int wait_cycles = 0; bist_cut_words == cut_before; wait_cycles++) begin
+        if (wait_cycles == 40) begin
+          fail("no closing word with tag 7 within 40 cycles of mtx_ready going high");
+          break;
+        end
+        @(negedge clk);
+      end
+      mtx_hold_strict = 1'b0;
+      if (cut_frame_words != 6) begin
+        fail($sformatf("cut mtx frame of %0d words before its closing word, expected the 5 taken and the held one",
+                       cut_frame_words));
+      end
+
+      while (bist_active) begin
+        if (cycle > start_edge + 6000) begin
+          fail($sformatf("test_bist_done not high 6000 cycles after a pin start, mtx_ready low for %0d cycles",
+                         stalls[round]));
+          break;
+        end
+        @(negedge clk);
+      end
+      if (!bist_active) begin
+        $display("pin start with mtx_ready low for %0d cycles: test_bist_done after %0d cycles", stalls[round],
+                 mbist_cycles_last);
+      end
+      wait_quiet();
+      if (bist_frames_checked - frames_before < 50) begin
+        fail($sformatf("bench error: %0d SYN frames inside the run, expected 50 or more", bist_frames_checked - frames_before));
+      end
+
+      configure_range(0, 16);
+      send_tm(stimulus::ipv4_packet(300), 2);
+      wait_quiet();
+    end
+    test_mode = 1'b0;
+  endtask
+
+  // ===========================================================================
   // Main sequence
   // ===========================================================================
   initial begin
@@ -3172,12 +3694,17 @@ module chilaw_mtu_tb;
     mtx_ready_previous    = 1'b0;
     mtx_data_previous     = '0;
     mtx_side_previous     = '0;
+    mtx_words_taken       = 0;
+    mtx_take_limit        = -1;
+    mtx_hold_strict       = 1'b0;
+    cut_frame_words       = 0;
     sequence_counter      = 0;
     responses_checked     = 0;
     bist_active           = 1'b0;
     bist_pin_previous     = 1'b1;
     bist_start_edge       = 0;
     bist_pin_flush        = 1'b0;
+    bist_close_pending    = 1'b0;
     bist_cut_words        = 0;
     mbist_cycles_last     = 0;
     bist_done_previous    = 1'b0;
@@ -3238,20 +3765,40 @@ module chilaw_mtu_tb;
       @(negedge clk);
     end
 
+    // The sign-off bench takes at most twelve runs, so the later tests also
+    // run at the end of a run on the same subject
     case (test_name)
-      "downstream":   test_downstream();
-      "fragment":     test_fragment();
-      "upstream":     test_upstream();
-      "clamp":        test_clamp();
+      "downstream": begin
+        test_downstream();
+        test_short_frames();
+      end
+      "fragment": begin
+        test_fragment();
+        test_fragment_top_mru();
+      end
+      "upstream": begin
+        test_upstream();
+        test_long_gap();
+      end
+      "clamp": begin
+        test_clamp();
+        test_mbist_traffic();
+      end
       "config":       test_config();
       "bist_command": test_bist_command();
       "bist_pin": begin
         test_bist_pin();
         test_bist_sequence();
         test_bist_pin_held();
+        test_bist_pin_stall();
       end
-      "bist_sequence": test_bist_sequence();
-      "bist_pin_held": test_bist_pin_held();
+      "bist_sequence":    test_bist_sequence();
+      "bist_pin_held":    test_bist_pin_held();
+      "bist_pin_stall":   test_bist_pin_stall();
+      "mbist_traffic":    test_mbist_traffic();
+      "long_gap":         test_long_gap();
+      "short_frames":     test_short_frames();
+      "fragment_top_mru": test_fragment_top_mru();
       "backpressure": test_backpressure();
       "reset":        test_reset();
       "random":       test_random();
