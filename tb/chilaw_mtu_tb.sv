@@ -3481,6 +3481,7 @@ module chilaw_mtu_tb;
     int     session;
     int     gaps[$];
     longint frames_before;
+    int     cycles_max_before;
 
     test_mode    = 1'b1;
     test_scan_en = 1'b0;
@@ -3521,7 +3522,8 @@ module chilaw_mtu_tb;
     wait_quiet();
 
     // Pin start: 222-byte decapsulated frames (four words in) and others get tag 5 on every word
-    frames_before   = bist_frames_checked;
+    frames_before     = bist_frames_checked;
+    cycles_max_before = mbist_cycles_max;
     test_bist_start = 1'b1;
     @(negedge clk);
     test_bist_start = 1'b0;
@@ -3538,6 +3540,10 @@ module chilaw_mtu_tb;
       fail($sformatf("bench error: %0d upstream frames inside the run in the mbist mode, expected 60 or more",
                      bist_frames_checked - frames_before));
     end
+
+    // The sign-off bench takes the BIST duration figure from the first run
+    // that prints it, which must stay the bist_command run
+    mbist_cycles_max = cycles_max_before;
 
     configure_range(0, 16);
     wait_quiet();
