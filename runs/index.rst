@@ -233,6 +233,14 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
                  (trial; clock
                  slew 61.7 ps,
                  9 pins over)
+23   c188bd0     clock tree       24              -45.6    -1939.0  +3.4    n/a       n/a    103,456    17,362
+                 (repaired RTL;
+                 4 leaves split)
+23   c188bd0     global route     24              -44.2    -236.8   +0.3    0         n/a    104,551    17,675
+23   c188bd0     detailed route   24              -52.3    n/a      -6.1    n/a       0      n/a        n/a
+                 (extracted;
+                 peak 32.5 GB)
+23   c188bd0     ECO round 1      24              +14.6    n/a      +2.1    n/a       0      n/a        n/a
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.
@@ -269,3 +277,5 @@ The area is the placed standard-cell area without taps and macros. The records f
 * Run 22 (clock tree trials, the ECO's setup aim, the capture group measured apart, and a release candidate built
   twice, equal at every stage, whose own clock tree check failed on 20 clock pins; the leaf merge changed after
   it): ``r22_release.rst``
+* Run 23 (five function repairs with their tests, the output rates measured, leaves at their largest size split,
+  and one ``make signoff`` of the repaired RTL from an empty build folder): ``r23_function_fixes.rst``

@@ -32,20 +32,17 @@ runs/signoff.csv), then ended in SIGNOFF PASS with 29 checks passed, the lock an
 release 1.2. Releases 1.0 (run 17, runs/r17_release.rst) and 1.1 (run 19, runs/r19_release.rst) stay described as
 they were built. The views for chip integration (doc/integration.rst) were built from run 20's final layout.
 
-**The flow at the head of main is not signed off.** Since release 1.2 it repairs hold with `HB4xp67` delay cells,
-one at each macro input first, builds M5 straps every 2.7 um (commits 8b82198 and 69c5a06; run 21,
-runs/r21_hold_grid.rst), trims the clock leaves (`CLOCK_LEAF_TRIM`), measures the `tm_*` capture group apart in the
-clock tree report, and aims the ECO's setup swaps at +14 ps (commits 763c465, 36b1523 and 3fc2bc1; run 22,
-runs/r22_release.rst). Two builds of commit 95ec61d from empty folders wrote identical databases at every stage
-from the synthesis netlist to the GDS, and build A's `make signoff` ran a sign-off run that ended in SIGNOFF PASS
-(27 checks: setup +14.4 ps at SS, hold +2.0 ps at FF, worst slew 253.9 ps, static drop 1.18% and 0.85%, 198.5 mW,
-3,902 hold cells at the tree against release 1.2's 8,859). Its own clock tree check failed: 20 register clock
-pins read 60.0 to 64.2 ps of clock slew at SS, over the 60 ps limit, on two leaves to which the leaf merge had
-added registers. That build is therefore not a release, and no release 1.3 was made. Commit d06eadf keeps each
-merged leaf within its own reach and sizes leaf cells again for slew after the merge; a trial of it from build A's
-placement through the ECO read 44.9 ps of spread outside the capture group at SS (build A: 50.6 ps) but still 9
-clock pins over 60 ps (61.7 ps), on an `ICGx5` clone that has no larger size (run 22, section 9). To rebuild
-release 1.2, check out 38d7270.
+**The RTL and flow at the head of main are those of run 23 (runs/r23_function_fixes.rst).** Five function
+repairs went into the RTL after release 1.2: every clock gate takes `test_scan_en` as its test enable, so
+registers hold through their gates in `mbist` and scan capture as in `func`; the fragmenter counts 8-byte units
+in 12 bits for MRUs up to 16,383; a decapsulated upstream word waits in the last delay stage for a next word that
+comes 13 or more cycles late; frames shorter than 14 bytes have no Ethertype; and a pin start of memory BIST
+no longer waits for the MAC. The testbench has a test of each, which failed before its repair. The flow since
+release 1.2 repairs hold with `HB4xp67` delay cells, builds M5 straps every 2.7 um, trims and merges the clock
+leaves within their reach, and splits a leaf cell that is at its largest size and still over 52 ps of slew at the
+tree stage (runs 21 and 22, commit c188bd0). Run 23 is one `make signoff` of commit c188bd0 from an empty build
+folder; its figures, and what was not run on it, are in its record. Releases 1.0 to 1.2 stay described as built,
+and no release 1.3 was made. To rebuild release 1.2, check out 38d7270.
 
 ## Targets and results
 
@@ -115,11 +112,15 @@ to 20, runs/r18_rebuild.rst, runs/r19_release.rst and runs/r20_release.rst):
 Open, each with its figure in runs/r22_release.rst, runs/r21_hold_grid.rst, runs/r20_release.rst,
 runs/r19_release.rst, runs/r18_rebuild.rst or runs/r17_release.rst:
 
-- Release 1.3 (run 22): the candidate of commit 95ec61d passed its sign-off run but failed the own clock tree
-  check on 20 clock pins at SS (64.2 ps worst against 60 ps; release 1.2: 56.9 ps), after the leaf merge put 18
-  registers on a clock gate clone whose size it did not check again and on a buffer leaf whose merged registers
-  lay 42 um out. The changed merge of commit d06eadf cleared those two leaves in a routed trial, which still read
-  61.7 ps on 9 pins of an `ICGx5` clone at its largest size: such a clone's group is not yet split.
+- Run 23 is one build of commit c188bd0, not a release: no second build, `make compare-builds`, release run,
+  `make compare-model`, `model-arcs`, `ref-offset`, `power-groups` or `hold-classes` was run on it, so the
+  integration notes' model, arc and offset figures are still those of run 20. Its clock tree split four `ICGx5`
+  clones at the tree stage (run 22's routed trial of commit d06eadf had read 61.7 ps on such a clone).
+- The sign-off bench's mutant check on the repaired RTL caught 29 of 30 mutants and 19 of 20 control mutants:
+  mutant 15 (`u_clamp_ram_2.func_ce` stuck at 1 in the macro's chip enable select) survives and has no better
+  test yet, beside the control survivor of earlier runs (run 23, section 5).
+- The testbench does not check the exact cycle at which a waiting upstream word leaves (only that it leaves within
+  16 cycles of the word whose bytes it carries), and its time limit on such a word was not seen to fail.
 - Clock spread (aim at most 35 ps at SS over the registers outside the `tm_*` capture group): 50.6 ps on
   candidate build A of run 22 (capture group 16.7 ps; all registers 61.6 ps, release 1.2 62.1 ps), after three
   attempts (run 22, section 2), and 44.9 ps in the routed trial of commit d06eadf; the leaf trim narrows the tree stage's estimate, and the routed leaf wires widen
