@@ -119,3 +119,39 @@ Mutant 15 survives: ``rtl/chilaw_sram_256x64.sv:25``, ``u_clamp_ram_2.func_ce`` 
 bist_ce : func_ce``. A clamp macro that is enabled in every functional cycle reads a word that no frame asks
 for, and no test tells that read apart. It has no better test yet. Control mutant 102
 (``u_dn_front.u_assemble.rst`` stuck at 0 in ``rst | flush``) survives as before.
+
+6 Sign-off and own checks
+=========================
+
+The own clock tree check of ``make signoff`` failed in every mode and corner, on 7 clock pins behind one net:
+the clock inputs of six ``ICGx5`` clones of the ``cls_data`` gate (``u_upstream.u_output.u_gate.u_cell_split14``
+to ``split19``) and one ``BUFx8`` leaf. The leaves below them, the register clock pins, are within the limit.
+
+::
+
+  FAIL func slow: u_upstream.u_output.u_gate.u_cell_split19/CLK (ICGx5_ASAP7_75t_L) slew 74.0 ps over 60 ps
+  FAIL func slow: clkbuf_leaf_625_clk/A (BUFx8_ASAP7_75t_L) slew 66.9 ps over 60 ps
+
+=======  ======  ==========  ==========  =========  ==========  ===========  ============
+Mode     Corner  Worst slew  Pins over   Skew ps    Rest skew   Capture      Port skew
+=======  ======  ==========  ==========  =========  ==========  ===========  ============
+func     SS      74.0        7           75.3       70.9        18.2         75.3
+func     FF      73.0        7           55.0       51.6        11.2         55.0
+=======  ======  ==========  ==========  =========  ==========  ===========  ============
+
+The ``shift`` and ``mbist`` rows equal the ``func`` rows. The cause was not traced in this run. The first suspect
+is the load of six ``ICGx5`` clock inputs on one net, which the tree stage's slew repair judges on its estimate.
+
+The sign-off run's structure check failed on ``unread_input: test_mode``, because ``test_mode`` reaches no cell
+since the clock gates take ``test_scan_en``. The configuration now allows it with its reason (``[[allow]]`` in
+signoff/chilaw_mtu.toml). The sign-off run had not ended when this record was written. Every other group that had
+ended passed: size, grid, placement, design, equiv, crossings, lvs, macros, parasitics, electrical, corners,
+slack, power, bench, coverage, gatesim, ir, routing and drc.
+
+7 Not run
+=========
+
+No second build, ``make compare-builds``, release run, ``make compare-model``, ``model-arcs``, ``ref-offset``,
+``power-groups`` or ``hold-classes`` was run on this layout, and the flow's own checks ``make check-floorplan`` and
+``make tests`` were not run on commit b4acf74 before it landed. The mutant survivor of section 5 has no better
+test yet.

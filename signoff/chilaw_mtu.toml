@@ -51,3 +51,10 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 scheme = "reset"
 from   = ["rst_n"]
 reason = "asynchronous reset pin into the three-stage reset synchronizer"
+
+# test_mode selects the constraint set of a mode and reaches no cell: every
+# clock gate opens on test_scan_en, so traffic runs alike in func and mbist
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "Mode pin for the constraints only; every clock gate takes test_scan_en as its test enable"

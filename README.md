@@ -112,6 +112,11 @@ to 20, runs/r18_rebuild.rst, runs/r19_release.rst and runs/r20_release.rst):
 Open, each with its figure in runs/r22_release.rst, runs/r21_hold_grid.rst, runs/r20_release.rst,
 runs/r19_release.rst, runs/r18_rebuild.rst or runs/r17_release.rst:
 
+- Run 23's own clock tree check failed: 7 clock pins of the tree read up to 74.0 ps at SS (73.0 ps at FF)
+  against 60 ps, the clock inputs of six `ICGx5` clones of the `cls_data` gate and one leaf buffer on one net,
+  so its `make signoff` ended in an error and the layout is not signed off. Its sign-off run's structure check
+  failed on the unread `test_mode` input, now allowed with its reason; the sign-off run had not ended when the
+  record was written (run 23, section 6).
 - Run 23 is one build of commit c188bd0, not a release: no second build, `make compare-builds`, release run,
   `make compare-model`, `model-arcs`, `ref-offset`, `power-groups` or `hold-classes` was run on it, so the
   integration notes' model, arc and offset figures are still those of run 20. Its clock tree split four `ICGx5`
