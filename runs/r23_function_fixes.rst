@@ -144,7 +144,8 @@ is the load of six ``ICGx5`` clock inputs on one net, which the tree stage's sle
 
 The sign-off run's structure check failed on ``unread_input: test_mode``, because ``test_mode`` reaches no cell
 since the clock gates take ``test_scan_en``. The configuration now allows it with its reason (``[[allow]]`` in
-signoff/chilaw_mtu.toml). The sign-off run had not ended when this record was written. Every other group that had
+signoff/chilaw_mtu.toml), and ``signoff run --only structure`` on the same layout then passed 7 of 7 items
+(``note: unread inputs that are listed: 1``). The sign-off run had not ended when this record was written. Every other group that had
 ended passed: size, grid, placement, design, equiv, crossings, lvs, macros, parasitics, electrical, corners,
 slack, power, bench, coverage, gatesim, ir, routing and drc.
 
