@@ -5,8 +5,8 @@
 # Sourced by flow/cts.tcl once the tree is built and its clock propagated. A
 # clock net whose loads are buffers or clock gates, and whose slowest load
 # reads more than the target at the slow corner, gets a buffer for each half
-# of its loads. One load alone gets a repeater. Nets that drive registers stay
-# as built, since a buffer there would move those registers' arrival alone.
+# of its loads. One load alone gets a repeater. The registers of a net stay
+# on it, since a buffer there would move those registers' arrival alone.
 # For the same reason every other net at that depth of the tree is split too:
 # in run 12 the split nets alone put 1,306 ungated registers 23 ps behind
 # the rest.
@@ -101,6 +101,33 @@ proc clock_net_depths {} {
   return $depths
 }
 
+# A buffer on net for a group of its loads, on the line from the driver to the
+# group's centroid, where the wire ahead of the buffer equals the wire behind it
+proc clock_group_buffer {net driver_x driver_y group master buffer_name net_name} {
+  set block [ord::get_db_block]
+  lassign [clock_centroid $group] group_x group_y
+  set reach [expr {abs($group_x - $driver_x) + abs($group_y - $driver_y)}]
+  set spread 0
+  foreach point $group {
+    lassign $point x y
+    set spread [expr {max($spread, abs($x - $group_x) + abs($y - $group_y))}]
+  }
+  set fraction [expr {$reach > 0 ? min(1.0, double($reach + $spread) / (2.0 * $reach)) : 1.0}]
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  set group_net [odb::dbNet_create $block $net_name]
+  $group_net setSigType CLOCK
+  foreach point $group {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $group_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $group_net
+  $buffer setLocation [expr {round($driver_x + $fraction * ($group_x - $driver_x))}] \
+    [expr {round($driver_y + $fraction * ($group_y - $driver_y))}]
+  $buffer setPlacementStatus PLACED
+}
+
 proc repair_clock_slew {target rounds} {
   set block [ord::get_db_block]
   set group_master    [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -112,6 +139,7 @@ proc repair_clock_slew {target rounds} {
     set depths [clock_net_depths]
     set split_depths {}
     set candidates {}
+    set mixed {}
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} continue
       set driver ""
@@ -133,8 +161,21 @@ proc repair_clock_slew {target rounds} {
         }
       }
       if {$registers} {
-        if {$worst > $target} {
+        if {$worst <= $target} continue
+        set slow {}
+        set slow_registers 0
+        foreach iterm $loads {
+          if {[clock_pin_slew $iterm] > $target} {
+            lappend slow $iterm
+            if {[clock_register [$iterm getInst]]} {
+              incr slow_registers
+            }
+          }
+        }
+        if {$slow_registers} {
           puts [format "Clock slew: %s drives %d registers, %.1f ps, left as built" [$net getName] $registers $worst]
+        } else {
+          lappend mixed [list $net $driver $slow $worst $registers]
         }
         continue
       }
@@ -153,9 +194,58 @@ proc repair_clock_slew {target rounds} {
     if {[llength $split_depths]} {
       puts "Clock slew round $round: depths split [lsort -unique -integer $split_depths]"
     }
-    puts "Clock slew round $round: [llength $splits] nets split"
-    if {![llength $splits]} {
+    puts "Clock slew round $round: [llength $splits] nets split, [llength $mixed] with registers relieved"
+    if {![llength $splits] && ![llength $mixed]} {
       return
+    }
+
+    # A net that clocks registers and whose slow loads are all gates or
+    # buffers keeps its registers, and a twin of its driver, on the same
+    # input nets, takes the slow loads. The twin stands on the line from the
+    # driver to their centroid, where the wire ahead of it equals the wire
+    # behind it. A buffer in series there would make every register below
+    # those loads later: in a trial on run 23's placement it put the cls_data
+    # registers 80 ps behind the median leaf. Run 23's tree hung six ICGx5
+    # clones and a leaf buffer 37 um from the driver of a net that also
+    # clocked one register, where they read 81 ps on the placement estimate
+    # and up to 74 ps extracted.
+    foreach entry $mixed {
+      lassign $entry net driver slow worst registers
+      set inst [$driver getInst]
+      set name [$inst getName]
+      set twin_index 0
+      while {[$block findInst ${name}_twin$twin_index] ne "NULL"} {
+        incr twin_index
+      }
+      set twin [odb::dbInst_create $block [$inst getMaster] ${name}_twin$twin_index]
+      set twin_net [odb::dbNet_create $block ${name}_twin${twin_index}_clk]
+      $twin_net setSigType CLOCK
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+      [$twin getFirstOutput] connect $twin_net
+      set group {}
+      foreach iterm $slow {
+        lassign [$iterm getAvgXY] found x y
+        lappend group [list $x $y]
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      lassign [clock_centroid $group] group_x group_y
+      set reach [expr {abs($group_x - $driver_x) + abs($group_y - $driver_y)}]
+      set spread 0
+      foreach point $group {
+        lassign $point x y
+        set spread [expr {max($spread, abs($x - $group_x) + abs($y - $group_y))}]
+      }
+      set fraction [expr {$reach > 0 ? min(1.0, double($reach + $spread) / (2.0 * $reach)) : 1.0}]
+      $twin setLocation [expr {round($driver_x + $fraction * ($group_x - $driver_x))}] \
+        [expr {round($driver_y + $fraction * ($group_y - $driver_y))}]
+      $twin setPlacementStatus PLACED
+      puts [format "  %s: %d registers kept, %d slow loads at %.1f ps moved to a twin of %s" \
+        [$net getName] $registers [llength $slow] $worst [[$inst getMaster] getName]]
     }
     foreach split $splits {
       lassign $split net driver loads worst
@@ -175,30 +265,8 @@ proc repair_clock_slew {target rounds} {
       set made 0
       foreach group $groups {
         if {![llength $group]} continue
-        # On the line from the driver to the group's centroid, where the wire
-        # ahead of the buffer equals the wire behind it
-        lassign [clock_centroid $group] group_x group_y
-        set reach [expr {abs($group_x - $driver_x) + abs($group_y - $driver_y)}]
-        set spread 0
-        foreach point $group {
-          lassign $point x y
-          set spread [expr {max($spread, abs($x - $group_x) + abs($y - $group_y))}]
-        }
-        set fraction [expr {$reach > 0 ? min(1.0, double($reach + $spread) / (2.0 * $reach)) : 1.0}]
-        set buffer [odb::dbInst_create $block $master clock_slew_buffer_$index]
-        set group_net [odb::dbNet_create $block clock_slew_net_$index]
+        clock_group_buffer $net $driver_x $driver_y $group $master clock_slew_buffer_$index clock_slew_net_$index
         incr index
-        $group_net setSigType CLOCK
-        foreach point $group {
-          set iterm [lindex $point 2]
-          $iterm disconnect
-          $iterm connect $group_net
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $group_net
-        $buffer setLocation [expr {round($driver_x + $fraction * ($group_x - $driver_x))}] \
-          [expr {round($driver_y + $fraction * ($group_y - $driver_y))}]
-        $buffer setPlacementStatus PLACED
         incr made
       }
       puts [format "  %s: %d loads, %.1f ps, %d buffers" [$net getName] [llength $loads] $worst $made]
