@@ -145,14 +145,30 @@ is the load of six ``ICGx5`` clock inputs on one net, which the tree stage's sle
 The sign-off run's structure check failed on ``unread_input: test_mode``, because ``test_mode`` reaches no cell
 since the clock gates take ``test_scan_en``. The configuration now allows it with its reason (``[[allow]]`` in
 signoff/chilaw_mtu.toml), and ``signoff run --only structure`` on the same layout then passed 7 of 7 items
-(``note: unread inputs that are listed: 1``). The sign-off run had not ended when this record was written. Every other group that had
-ended passed: size, grid, placement, design, equiv, crossings, lvs, macros, parasitics, electrical, corners,
-slack, power, bench, coverage, gatesim, ir, routing and drc.
+(``note: unread inputs that are listed: 1``). The sign-off run then ended in a failure on the structure check
+alone. Its last lines were:
+
+::
+
+  PASS  sdc          29 of 29 items passed, 3998 s
+  SIGNOFF FAIL chilaw_mtu (not signed off): 26 passed; failed: structure; not applicable: lock, frozen, antenna,
+  rebuilt, levels, faults, record
+
+Every other group passed, among them size, grid, placement, design, equiv, crossings, lvs, macros, parasitics,
+electrical, corners, slack (setup +14.4 ps, hold +2.1 ps), power (200.2 mW), bench, coverage, gatesim, ir, routing,
+drc, rtl, mutants, exceptions, constrained, clocks and sdc. The layout is not signed off, because of the own clock
+tree check above.
+
+The cause of the clock tree failure was traced afterwards on the tree stage's database. The net
+``clknet_7_111__leaf_clk`` clocks one register (``u_upstream.u_output.mss_high_q[32]``) beside the six clones and
+the leaf buffer, which the clock gate hanging placed on it 37 um from its driver. The slew repair of the tree stage
+leaves every net that clocks a register as built, and reported the net at 80.8 ps on the placement estimate
+(``Clock slew: clknet_7_111__leaf_clk drives 1 registers, 80.8 ps, left as built``). The repair is in run 24.
 
 7 Not run
 =========
 
 No second build, ``make compare-builds``, release run, ``make compare-model``, ``model-arcs``, ``ref-offset``,
 ``power-groups`` or ``hold-classes`` was run on this layout, and the flow's own checks ``make check-floorplan`` and
-``make tests`` were not run on commit b4acf74 before it landed. The mutant survivor of section 5 has no better
-test yet.
+``make tests`` were not run on commit b4acf74 before it landed. The mutant survivor of section 5 had no better
+test in this run.
