@@ -32,7 +32,7 @@ $(STAMP_DIR)/%.sha: FORCE
         own-checks own-tests signoff compare-model test-compare-model model-arcs ref-offset hold-classes grid-trial check-floorplan test-check-floorplan \
         test-flow-guards tests early place-report route-report layout-image power-groups test-power-groups \
         function flow-ci ci clean views bench-test \
-        stage-checksums compare-builds test-compare-builds
+        stage-checksums compare-builds test-compare-builds prove-ram-enables
 
 all: place check-floorplan
 
@@ -381,7 +381,13 @@ test-flow-guards: $(BUILD_DIR)/scan.odb $(BUILD_DIR)/pdn.odb
 	  echo "PASS $$guard: $$(grep -m1 "$$cause" $(LOG_DIR)/guard_$$guard.log)"; \
 	done
 
-tests: test-check-floorplan test-flow-guards test-compare-builds
+# The clamp and session RAMs' write enables never rise without their chip
+# enables, and every BIST access comes with its select, so a functional chip
+# enable held high only adds reads that nothing samples (mutant 15, run 24).
+prove-ram-enables:
+	tests/formal/prove_ram_enables.sh $(BUILD_DIR)/formal
+
+tests: test-check-floorplan test-flow-guards test-compare-builds prove-ram-enables
 
 early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/placed.odb
