@@ -520,15 +520,18 @@ Clone size     A clone whose registers see more than 52 ps of slew takes the nex
 Slew splits    A net that drives buffers or clones and whose slowest load sees more than 52 ps is split, and so
                is every other such net at its depth of the tree, so that every path gets the same extra stage.
                The loads of a split net are divided into two groups with a ``BUFx12f`` each, and a single load
-               gets a ``BUFx16f`` repeater. This runs for up to four rounds. Nets that drive registers stay as
-               built.
+               gets a ``BUFx16f`` repeater. This runs for up to four rounds. A net that clocks registers keeps
+               them. Where its loads over 52 ps are all buffers or clones, a twin of its driver (the same cell
+               on the same input nets) takes those loads and is placed halfway along the wire to them, so that
+               they keep their depth in the tree. Otherwise the net stays as built.
 Leaf merge     The registers of a leaf net with at most three of them move to the nearest leaf net within
                40 um of the same clock gate's clones (or, for an ungated leaf buffer, of the ungated leaf
                buffers) that drives fewer than 18 and whose own farthest register lies at least as far from its
                cell, and a leaf cell left without load goes, with each buffer above it that then drives nothing.
                Leaves with a ``tm_*`` input register stay as built.
 Leaf slew      A leaf cell whose registers see more than 52 ps after the merge takes the next size, up to
-               ``BUFx16f`` or ``ICGx5``, in up to three rounds.
+               ``BUFx16f`` or ``ICGx5``, in up to three rounds. A leaf cell already at its largest size gets a
+               twin on the same input nets, which takes the farther of two groups of its registers.
 Leaf balance   A net one level above the leaf buffers and clones whose registers' mean arrival lies more than
                13 ps ahead of the 98th percentile of those means gets a ``BUFx12f`` at its head, in up to three
                rounds. Nets that clock a register of a ``tm_*`` input are left as built, because the hold check
