@@ -241,6 +241,10 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
                  (extracted;
                  peak 32.5 GB)
 23   c188bd0     ECO round 1      24              +14.6    n/a      +2.1    n/a       0      n/a        n/a
+24   30ae4cb     clock tree       24              -45.6    -1939.0  +3.4    n/a       n/a    103,450    17,358
+                 (twin for a
+                 register net)
+24   30ae4cb     global route     24              -39.8    -132.6   +1.1    0         n/a    104,538    17,670
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.
@@ -279,3 +283,5 @@ The area is the placed standard-cell area without taps and macros. The records f
   it): ``r22_release.rst``
 * Run 23 (five function repairs with their tests, the output rates measured, leaves at their largest size split,
   and one ``make signoff`` of the repaired RTL from an empty build folder): ``r23_function_fixes.rst``
+* Run 24 (the clock slew of a leaf net that also clocks a register, repaired in the tree stage and built on run
+  23's placement through detailed routing; mutant 15 proved to change no port): ``r24_clock_slew.rst``

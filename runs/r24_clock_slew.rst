@@ -1,0 +1,116 @@
+==========================================
+Run 24: clock slew of a mixed leaf net
+==========================================
+
+Run 23's own clock tree check failed on 7 clock pins behind one net (74.0 ps at SS against 60 ps). Run 24 traces
+the cause, repairs it in the tree stage (commit 30ae4cb), and builds the repaired tree on run 23's placement.
+The RTL, constraints and every stage before the tree are those of run 23.
+
+1 Cause
+=======
+
+The clock gate hanging of the tree stage drives each clone from the input net of the leaf buffer that clocked
+most of its registers. In run 23 six ``ICGx5`` clones of the ``cls_data`` gate
+(``u_upstream.u_output.u_gate.u_cell_split14`` to ``split19``) and one leaf buffer (``clkbuf_leaf_625_clk``) came
+onto ``clknet_7_111__leaf_clk``, 37 um north of its driver. The same net also clocks one register
+(``u_upstream.u_output.mss_high_q[32]``) and three loads near the driver. The tree stage's slew repair leaves every
+net that clocks a register as built, because a buffer there would move those registers' arrival alone, and it
+reported the net and went on:
+
+::
+
+  Clock slew: clknet_7_111__leaf_clk drives 1 registers, 80.8 ps, left as built
+
+On run 23's tree-stage database, with the placement estimate at SS, the seven pins read 74.7 to 81.2 ps, and no
+other clock pin read more than 51.3 ps. Extracted after routing they read 66.9 to 74.0 ps.
+
+2 Repair
+========
+
+A net that clocks registers, and whose loads over the target are all clock gates or buffers, now keeps its
+registers and near loads, and a twin of its driver (same cell, same input nets) takes the slow loads. The twin is
+placed on the line from the driver to the slow loads' centroid, where the wire ahead of it equals the wire behind
+it. Nets whose slow loads include a register stay as built, as before.
+
+A first trial put a buffer in series in front of the slow loads instead. It met the slew, but it made every
+register below them later: the ``cls_data`` registers arrived at 488 ps against a median leaf of 407 ps, and the
+hold skew estimate grew from -175.8 to -198.4 ps. The twin keeps their depth in the tree. Both trials ran the tree
+stage on run 23's placed database at 8 threads.
+
+The tree stage of run 24 reported:
+
+::
+
+  Clock slew round 1: 128 nets split, 1 with registers relieved
+    clknet_7_111__leaf_clk: 1 registers kept, 7 slow loads at 80.8 ps moved to a twin of BUFx16f_ASAP7_75t_L
+
+The table compares the tree stage of runs 23 and 24, on the placement estimate at SS.
+
+===============================  ===========  ===========
+Figure                           Run 23       Run 24
+===============================  ===========  ===========
+Worst clock-tree pin slew        81.2 ps      51.3 ps
+Clock pins over 52 ps            7            0
+Setup skew (report_clock_skew)   110.5 ps     111.6 ps
+Hold skew (report_clock_skew)    -175.8 ps    -147.0 ps
+WNS after repair                 -45.6 ps     -45.6 ps
+Hold after repair (FF)           +3.4 ps      +3.4 ps
+Hold buffers                     2,282        2,283
+Cells                            103,456      103,450
+===============================  ===========  ===========
+
+3 Build
+=======
+
+The build folder of run 24 took run 23's folder up to the placed database, whose content stamps equal those of
+commit 30ae4cb, so ``make`` rebuilt nothing before the tree. The tree stage's database is the one of the second
+trial above, which ran the committed ``flow/cts.tcl`` and ``flow/clock_slew.tcl`` of commit 30ae4cb at 8 threads;
+it was copied into the build folder under a stamp written by ``make``. ``make route`` then built the global and
+detailed routes.
+
+Global route met no overflow, with -39.8 ps of setup (TNS -132.6 ps) and +1.1 ps of hold after its repair (run 23:
+-44.2 ps, TNS -236.8 ps, +0.3 ps). On the global route's estimate at SS the worst clock-tree pin read 55.2 ps, at
+registers of a delay line clone. The same survey of run 23's global route database read 84.2 to 93.2 ps at the
+seven pins of the failing net and 56.3 ps at the next pin.
+
+4 Routed result
+===============
+
+The detailed route had not ended when this record was written, so no extracted figure of run 24 is given. No
+ECO, final stage, views, sign-off run or own check ran on it.
+
+5 Mutant 15
+===========
+
+Mutant 15 of the sign-off mutant check holds the functional chip enable of ``u_clamp_ram_2`` (the clamp entries
+of sessions 0x800 to 0xBFF) at 1 while the BIST select is 0. It survived run 23's function checks, and it changes
+no port, for these reasons:
+
+* ``chilaw_tables`` sets each RAM's write enable in the same register write as its chip enable, so a write enable
+  never rises alone, and the held enable adds only reads. The memory contents stay those of the design.
+* The table logic samples a RAM's output only in the cycle after a read that it made itself, and the BIST
+  comparator only after a BIST access, which ``chilaw_mbist`` makes with the RAM's select set.
+
+``make prove-ram-enables`` proves both register properties by k-induction (SymbiYosys with Yices, depth 12, about
+a second each) for every state after the first reset. It also runs each proof on a copy of the RTL with one planted
+fault, and fails unless both planted proofs fail:
+
+::
+
+  ok    tables: PASS as expected
+  ok    mbist: PASS as expected
+  ok    planted_tables: FAIL as expected
+  ok    planted_mbist: FAIL as expected
+  RAM ENABLES PASS: both proofs hold, and both planted faults fail them
+
+The planted faults are a clamp write enable taken from ``table_write`` (the base case fails at once) and a BIST
+select set six cycles after the run's first access. Before the first reset, a register state left over from
+power-up can make one write without its chip enable, but the tables hold unknown values then and must be written
+before traffic.
+
+A scratch run outside the repository compared the testbench's twelve sign-off runs on the design and on a copy
+with the mutant: a 64-bit hash of every output port in every cycle was equal in all twelve, while the held enable
+added 3,166 to 21,612 reads a run. ``signoff run --only mutants`` on commit 02f4a7c again listed survivor 15 and
+control survivor 102. The mutant stays listed as a survivor. Note that no bench test looks up a clamp entry of
+sessions 0x800 to 0xBFF with a SYN: the third clamp RAM is read only by the configuration read-backs of the
+``config`` run, 20 times.

@@ -32,17 +32,22 @@ runs/signoff.csv), then ended in SIGNOFF PASS with 29 checks passed, the lock an
 release 1.2. Releases 1.0 (run 17, runs/r17_release.rst) and 1.1 (run 19, runs/r19_release.rst) stay described as
 they were built. The views for chip integration (doc/integration.rst) were built from run 20's final layout.
 
-**The RTL and flow at the head of main are those of run 23 (runs/r23_function_fixes.rst).** Five function
-repairs went into the RTL after release 1.2: every clock gate takes `test_scan_en` as its test enable, so
-registers hold through their gates in `mbist` and scan capture as in `func`; the fragmenter counts 8-byte units
-in 12 bits for MRUs up to 16,383; a decapsulated upstream word waits in the last delay stage for a next word that
-comes 13 or more cycles late; frames shorter than 14 bytes have no Ethertype; and a pin start of memory BIST
-no longer waits for the MAC. The testbench has a test of each, which failed before its repair. The flow since
-release 1.2 repairs hold with `HB4xp67` delay cells, builds M5 straps every 2.7 um, trims and merges the clock
-leaves within their reach, and splits a leaf cell that is at its largest size and still over 52 ps of slew at the
-tree stage (runs 21 and 22, commit c188bd0). Run 23 is one `make signoff` of commit c188bd0 from an empty build
-folder; its figures, and what was not run on it, are in its record. Releases 1.0 to 1.2 stay described as built,
-and no release 1.3 was made. To rebuild release 1.2, check out 38d7270.
+**The RTL at the head of main is that of run 23 (runs/r23_function_fixes.rst), and its flow that of run 24
+(runs/r24_clock_slew.rst).** Five function repairs went into the RTL after release 1.2: every clock gate takes
+`test_scan_en` as its test enable, so registers hold through their gates in `mbist` and scan capture as in `func`;
+the fragmenter counts 8-byte units in 12 bits for MRUs up to 16,383; a decapsulated upstream word waits in the last
+delay stage for a next word that comes 13 or more cycles late; frames shorter than 14 bytes have no Ethertype; and
+a pin start of memory BIST no longer waits for the MAC. The testbench has a test of each, which failed before its
+repair. The flow since release 1.2 repairs hold with `HB4xp67` delay cells, builds M5 straps every 2.7 um, trims
+and merges the clock leaves within their reach, and splits a leaf cell that is at its largest size and still over
+52 ps of slew at the tree stage (runs 21 and 22). Run 23 is one `make signoff` of commit c188bd0 from an empty
+build folder: its sign-off run failed on the structure check alone (the unread `test_mode`, allowed since), and its
+own clock tree check failed on seven clock pins of one net. The tree stage now gives the slow clock gates and buffers
+of a net that also clocks registers to a twin of the net's driver (commit 30ae4cb). Run 24 built that tree on run
+23's placement through global routing with no clock-tree pin over 55.2 ps on the estimate; its detailed route had
+not ended when this was written (run 24). No `make signoff` of the repaired RTL has passed, so no layout
+of it is signed off. Releases 1.0 to 1.2 stay described as built, and no release 1.3 was made. To rebuild release
+1.2, check out 38d7270.
 
 ## Targets and results
 
@@ -109,21 +114,27 @@ to 20, runs/r18_rebuild.rst, runs/r19_release.rst and runs/r20_release.rst):
   runs 19 and 20 (run 17: 3.3 ps after it), measured by `make ref-offset`; the integration notes' table of the
   models' worst arcs is drawn by `make model-arcs` from run 20's models (it was run 17's).
 
-Open, each with its figure in runs/r22_release.rst, runs/r21_hold_grid.rst, runs/r20_release.rst,
+Open, each with its figure in runs/r24_clock_slew.rst, runs/r23_function_fixes.rst, runs/r22_release.rst, runs/r21_hold_grid.rst, runs/r20_release.rst,
 runs/r19_release.rst, runs/r18_rebuild.rst or runs/r17_release.rst:
 
-- Run 23's own clock tree check failed: 7 clock pins of the tree read up to 74.0 ps at SS (73.0 ps at FF)
-  against 60 ps, the clock inputs of six `ICGx5` clones of the `cls_data` gate and one leaf buffer on one net,
-  so its `make signoff` ended in an error and the layout is not signed off. Its sign-off run's structure check
-  failed on the unread `test_mode` input, now allowed with its reason; the sign-off run had not ended when the
-  record was written (run 23, section 6).
-- Run 23 is one build of commit c188bd0, not a release: no second build, `make compare-builds`, release run,
-  `make compare-model`, `model-arcs`, `ref-offset`, `power-groups` or `hold-classes` was run on it, so the
-  integration notes' model, arc and offset figures are still those of run 20. Its clock tree split four `ICGx5`
-  clones at the tree stage (run 22's routed trial of commit d06eadf had read 61.7 ps on such a clone).
-- The sign-off bench's mutant check on the repaired RTL caught 29 of 30 mutants and 19 of 20 control mutants:
-  mutant 15 (`u_clamp_ram_2.func_ce` stuck at 1 in the macro's chip enable select) survives and has no better
-  test yet, beside the control survivor of earlier runs (run 23, section 5).
+- No layout of the repaired RTL is signed off. Run 23's own clock tree check failed: 7 clock pins of the tree read
+  up to 74.0 ps at SS (73.0 ps at FF) against 60 ps, the clock inputs of six `ICGx5` clones of the `cls_data` gate
+  and one leaf buffer on a net that also clocks one register, which the tree stage's slew repair left as built. Its
+  sign-off run ended in SIGNOFF FAIL on the structure check alone (the unread `test_mode` input, allowed since with
+  its reason), with setup +14.4 ps and hold +2.1 ps (run 23, section 6). Run 24 repaired the tree stage and was
+  built through global routing, its detailed route unfinished when this was written (run 24); the extracted clock
+  tree check, the ECO, final stage, views, sign-off run and own checks of a
+  `make signoff` of commit 30ae4cb or later remain to be run.
+- Runs 23 and 24 are not releases: no second build, `make compare-builds`, release run, `make compare-model`,
+  `model-arcs`, `ref-offset`, `power-groups` or `hold-classes` was run on them, so the integration notes' model,
+  arc and offset figures are still those of run 20.
+- Mutant 15 of the sign-off mutant check (`u_clamp_ram_2.func_ce` stuck at 1 in the macro's chip enable select)
+  survives every test, beside the control survivor of earlier runs (run 23, section 5). It changes no port:
+  `make prove-ram-enables` proves that no clamp or session RAM write enable rises without its chip enable and that
+  every BIST access comes with its select, so the held enable adds only reads that nothing samples (run 24,
+  section 5). It stays listed as a survivor, because no test at the ports can catch it. No bench test looks up
+  a clamp entry of sessions 0x800 to 0xBFF (the third clamp RAM) with a SYN; only configuration read-backs read
+  that RAM.
 - The testbench does not check the exact cycle at which a waiting upstream word leaves (only that it leaves within
   16 cycles of the word whose bytes it carries), and its time limit on such a word was not seen to fail.
 - Clock spread (aim at most 35 ps at SS over the registers outside the `tm_*` capture group): 50.6 ps on
@@ -152,13 +163,15 @@ runs/r19_release.rst, runs/r18_rebuild.rst or runs/r17_release.rst:
 ## Running
 
 The project needs the machine's tools on PATH: `signoff`, `yosys` (with `read_slang`), `openroad`,
-`verilator`, `iverilog`, `klayout`, and the ORFS ASAP7 platform in `$FLOW_HOME`. The detailed route stage loads
+`verilator`, `iverilog`, `sby` with `yices-smt2`, `klayout`, and the ORFS ASAP7 platform in `$FLOW_HOME`. The detailed route stage loads
 jemalloc (Debian package libjemalloc2) and stops if it is missing; the ECO stage runs on the C library's allocator. The test command is
 
     make -j2 ci
 
 It runs the function checks of `signoff` (lock, design, bench, coverage, mutants), the flow through placement,
-the project's floorplan check, its planted-fault tests and `signoff run --early` on the placed database.
+the project's floorplan check, its planted-fault tests, the RAM chip enable proofs of `make prove-ram-enables`
+(SymbiYosys, each also run on a copy of the RTL with a planted fault, which must fail it) and `signoff run --early`
+on the placed database.
 
 The flow stages are make targets, each with its own database under `build/chilaw_mtu`: `synth`, `floorplan`,
 `scan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` and `views`. A stage is redone when the
