@@ -15,9 +15,12 @@ package chilaw_mtu_model;
   localparam int          OPTION_WINDOW     = 24;
   localparam int          MRU_MINIMUM       = 68;
   localparam int          UPSTREAM_LATENCY  = 16;
-  // An upstream output word that carries bytes of the next input word keeps
-  // the fixed latency when that word arrives at most this many cycles later
-  localparam int          UPSTREAM_IN_TIME  = 12;
+  // An upstream output word that carries bytes of the next input word leaves
+  // at the later of UPSTREAM_LATENCY after its own word and UPSTREAM_RESUME
+  // after the next word, so it keeps the fixed latency when the next word
+  // arrives at most UPSTREAM_IN_TIME cycles later
+  localparam int          UPSTREAM_RESUME   = 4;
+  localparam int          UPSTREAM_IN_TIME  = UPSTREAM_LATENCY - UPSTREAM_RESUME;
 
   localparam logic [15:0] ETHERTYPE_IPV4    = 16'h0800;
   localparam logic [15:0] ETHERTYPE_IPV6    = 16'h86dd;

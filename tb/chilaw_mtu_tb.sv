@@ -128,7 +128,7 @@ module chilaw_mtu_tb;
     longint   due;
     up_record record;
     int       word;
-    longint   latest;
+    longint   leave_edge;
   endclass
 
   class down_expected;
@@ -582,6 +582,7 @@ module chilaw_mtu_tb;
   logic [31:0] drop_count;
   logic [31:0] late_count;
   longint      up_frames_checked;
+  longint      waited_words_checked;
   longint      bist_frames_checked;
 
   // figures
@@ -1220,11 +1221,11 @@ module chilaw_mtu_tb;
     if (trace) begin
       $display("%0d mrx word %0d sop %b eop %b empty %0d", cycle, mrx_record.edges.size(), mrx_sop, mrx_eop, mrx_empty);
     end
-    slot        = new();
-    slot.due    = cycle + longint'(UPSTREAM_LATENCY);
-    slot.latest = slot.due;
-    slot.record = mrx_record;
-    slot.word   = mrx_record.edges.size();
+    slot            = new();
+    slot.due        = cycle + longint'(UPSTREAM_LATENCY);
+    slot.leave_edge = slot.due;
+    slot.record     = mrx_record;
+    slot.word       = mrx_record.edges.size();
     up_slots.push_back(slot);
     mrx_record.edges.push_back(cycle);
     if (slot.word == 0) begin
@@ -1233,12 +1234,12 @@ module chilaw_mtu_tb;
       mrx_record.decapsulated = first.decapsulated;
     end
 
-    // An output word that waits for this word may leave up to the latency after it
+    // Output word waiting for this one
     foreach (up_waiting[i]) begin
       bit same;
       same = (up_waiting[i].record == mrx_record);
-      if (same && up_waiting[i].latest < 0) begin
-        up_waiting[i].latest = cycle + longint'(UPSTREAM_LATENCY);
+      if (same && up_waiting[i].leave_edge < 0) begin
+        up_waiting[i].leave_edge = resume_edge(up_waiting[i].due, cycle);
       end
     end
     if (mrx_eop) begin
@@ -1451,9 +1452,9 @@ module chilaw_mtu_tb;
     end
   endfunction
 
-  // An output word leaves exactly at the latency when the next input word,
-  // whose first bytes it carries, arrived at most UPSTREAM_IN_TIME cycles
-  // after its own input word. Otherwise it may wait for that word.
+  // An output word leaves at the latency when the next input word, whose
+  // first bytes it carries, arrived at most UPSTREAM_IN_TIME cycles after its
+  // own input word. Otherwise it waits for that word.
   function automatic bit may_wait(up_record record, int word);
     int  known_length;
     int  source;
@@ -1471,6 +1472,24 @@ module chilaw_mtu_tb;
       return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  function automatic longint resume_edge(longint due, longint next_edge);
+    longint resume;
+    resume = next_edge + longint'(UPSTREAM_RESUME);
+    return (resume > due) ? resume : due;
+  endfunction
+
+  function automatic void report_waited(up_slot waiting, string what);
+    longint own_edge;
+    string  next;
+    own_edge = waiting.record.edges[waiting.word];
+    next     = "not yet";
+    if (waiting.record.edges.size() > waiting.word + 1) begin
+      next = $sformatf("%0d", waiting.record.edges[waiting.word + 1]);
+    end
+    fail($sformatf("cls word %0d of a frame %s at edge %0d, due at edge %0d (mrx word at %0d, next mrx word at %s)",
+                   waiting.word, what, cycle, waiting.leave_edge, own_edge, next));
   endfunction
 
   function automatic void upstream_word_done(up_record record);
@@ -1492,19 +1511,33 @@ module chilaw_mtu_tb;
       slot = up_slots.pop_front();
     end
 
-    // Words that wait for a late input word leave first, in order
+    // Words that wait for a late input word leave first, in order, exactly
+    // at their resume edge
     if (up_waiting.size() > 0) begin
       up_slot waiting;
-      waiting = up_waiting[0];
-      if (cls_valid && cls_tag != CLS_RESPONSE) begin
+      bit     word_out;
+      bit     at_edge;
+      waiting  = up_waiting[0];
+      word_out = cls_valid && cls_tag != CLS_RESPONSE;
+      at_edge  = waiting.leave_edge >= 0 && cycle >= waiting.leave_edge;
+      if (word_out || at_edge) begin
         void'(up_waiting.pop_front());
-        take_upstream_word(waiting.record, waiting.word);
-        taken = 1'b1;
-        upstream_word_done(waiting.record);
-      end else if (waiting.latest >= 0 && cycle >= waiting.latest) begin
-        void'(up_waiting.pop_front());
-        fail($sformatf("cls word %0d of a frame missing %0d cycles after the mrx word whose bytes it carries",
-                       waiting.word, UPSTREAM_LATENCY));
+        if (trace) begin
+          $display("%0d cls word %0d waited: due %0d, mrx word at %0d, next at %0d, seen %b", cycle, waiting.word,
+                   waiting.leave_edge, waiting.record.edges[waiting.word],
+                   waiting.record.edges.size() > waiting.word + 1 ? waiting.record.edges[waiting.word + 1] : -1,
+                   word_out);
+        end
+        if (word_out) begin
+          take_upstream_word(waiting.record, waiting.word);
+          taken = 1'b1;
+          waited_words_checked++;
+        end
+        if (!word_out) begin
+          report_waited(waiting, "missing");
+        end else if (cycle != waiting.leave_edge) begin
+          report_waited(waiting, "early");
+        end
         upstream_word_done(waiting.record);
       end
     end
@@ -1515,19 +1548,24 @@ module chilaw_mtu_tb;
       record  = slot.record;
       present = !record.complete || slot.word < record.words_out;
       if (present) begin
-        if (!taken && cls_valid && cls_tag != CLS_RESPONSE) begin
-          take_upstream_word(record, slot.word);
-        end else if (may_wait(record, slot.word)) begin
-          slot.latest = -1;
+        if (may_wait(record, slot.word)) begin
+          slot.leave_edge = -1;
           if (record.edges.size() > slot.word + 1) begin
-            slot.latest = record.edges[slot.word + 1] + longint'(UPSTREAM_LATENCY);
+            slot.leave_edge = resume_edge(slot.due, record.edges[slot.word + 1]);
           end
-          record.waiting_words++;
-          record.first_waited = record.first_waited || slot.word == 0;
-          up_waiting.push_back(slot);
-          if (cls_valid && !taken) begin
-            response_word();
+          if (!taken && cls_valid && cls_tag != CLS_RESPONSE) begin
+            take_upstream_word(record, slot.word);
+            report_waited(slot, "early");
+          end else begin
+            record.waiting_words++;
+            record.first_waited = record.first_waited || slot.word == 0;
+            up_waiting.push_back(slot);
+            if (cls_valid && !taken) begin
+              response_word();
+            end
           end
+        end else if (!taken && cls_valid && cls_tag != CLS_RESPONSE) begin
+          take_upstream_word(record, slot.word);
         end else if (taken || !cls_valid) begin
           fail($sformatf("cls word %0d of a frame missing %0d cycles after its mrx word", slot.word,
                          UPSTREAM_LATENCY));
@@ -3497,16 +3535,20 @@ module chilaw_mtu_tb;
 
   // Idle cycles inside decapsulated frames beyond the reach of the fixed latency
   task automatic test_long_gap();
-    byte_q frame_bytes;
-    byte_q options;
-    int    gaps[$];
-    int    idle[$];
+    byte_q  frame_bytes;
+    byte_q  options;
+    int     gaps[$];
+    int     idle[$];
+    longint waits_before;
+    int     waits_expected;
 
     configure_range(0, 16);
     wait_quiet();
 
     // 72-byte frame: the only output word carries the last 8 bytes of word 1
-    idle = {11, 12, 13, 14, 15, 16, 20, 100};
+    waits_before   = waited_words_checked;
+    waits_expected = 0;
+    idle           = {11, 12, 13, 14, 15, 16, 20, 100};
     foreach (idle[i]) begin
       frame_bytes = stimulus::pppoe_frame(stimulus::ipv4_packet(50), i);
       gaps        = {0, idle[i]};
@@ -3517,8 +3559,20 @@ module chilaw_mtu_tb;
       send_mrx(stimulus::pppoe_frame(slice(stimulus::ipv4_packet(100), 0, 62), i), 0);
       gaps = {0, idle[i]};
       send_mrx_gaps(stimulus::pppoe_frame(slice(stimulus::ipv4_packet(100), 0, 62), i), gaps);
+      if (idle[i] + 1 > UPSTREAM_IN_TIME) begin
+        waits_expected += 3;
+      end
     end
+
+    // 322-byte frame: output words 1, 3 and 4 wait, word 4 for the dropped last word
+    gaps = {0, 0, 20, 0, 100, 12};
+    send_mrx_gaps(stimulus::pppoe_frame(stimulus::ipv4_packet(300), 9), gaps);
+    waits_expected += 3;
     wait_quiet();
+    if (waited_words_checked - waits_before != longint'(waits_expected)) begin
+      fail($sformatf("%0d cls words waited for a late mrx word, expected %0d", waited_words_checked - waits_before,
+                     waits_expected));
+    end
 
     // 256-byte frames, 12 to 16 idle cycles before later words
     for (int word = 1; word < 4; word++) begin
@@ -3878,6 +3932,7 @@ module chilaw_mtu_tb;
     drop_count            = 32'd0;
     late_count            = 32'd0;
     up_frames_checked     = 0;
+    waited_words_checked  = 0;
     bist_frames_checked   = 0;
     tcp_frames            = 0;
     measure               = 1'b0;
@@ -3975,8 +4030,8 @@ module chilaw_mtu_tb;
     if (!quiet() || down_seen_queue.size() != 0 || response_seen_queue.size() != 0) begin
       fail("output after the end of the traffic");
     end
-    $display("checked: %0d mtx frames, %0d cls frames, %0d responses, %0d cycles", down_frames_checked,
-             up_frames_checked, responses_checked, cycle);
+    $display("checked: %0d mtx frames, %0d cls frames (%0d words that waited), %0d responses, %0d cycles",
+             down_frames_checked, up_frames_checked, waited_words_checked, responses_checked, cycle);
     if (latency_max >= 0) begin
       $display("FIGURE up_latency_cycles %0d", latency_max);
     end
