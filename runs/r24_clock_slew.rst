@@ -114,3 +114,33 @@ added 3,166 to 21,612 reads a run. ``signoff run --only mutants`` on commit 02f4
 control survivor 102. The mutant stays listed as a survivor. Note that no bench test looks up a clamp entry of
 sessions 0x800 to 0xBFF with a SYN: the third clamp RAM is read only by the configuration read-backs of the
 ``config`` run, 20 times.
+
+6 Waiting upstream word
+=======================
+
+The testbench's ``long_gap`` test (in the ``upstream`` run) now expects a decapsulated word that waits for a late
+next word exactly at the later of 16 cycles after its own acceptance and 4 cycles after the next word's, where it
+accepted any edge up to 16 cycles after the next word before. It covers gaps of 12 to 16, 20 and 100 idle cycles,
+and a 322-byte frame in which two middle words and one later word wait. The table gives the acceptance edges seen
+on the RTL (``+test=long_gap +trace``).
+
+=============================  ==============  =====  ===========
+Case                           Own / next      Out    Out - own
+=============================  ==============  =====  ===========
+Gap 12                         362 / 375       379    17
+Gap 13                         432 / 446       450    18
+Gap 20                         747 / 768       772    25
+Gap 100                        843 / 944       948    105
+322-byte frame, word 3         1202 / 1303     1307   105
+=============================  ==============  =====  ===========
+
+Three scratch copies of ``rtl/chilaw_up_realign.sv``, outside the repository, each failed the check. With the word
+resumed a cycle late:
+
+::
+
+  ERROR cycle 379: cls word 0 of a frame missing at edge 379, due at edge 379 (mrx word at 362, next mrx word at 375)
+
+A copy that never waits failed with the word early at edge 378, and one that resumed a cycle after the stall
+without the next word failed at edge 449. ``+test=upstream`` failed on all three. ``signoff run --only bench`` on
+commit d678dc6 passed 15 of 15 items. The old window was not run against these copies.

@@ -135,8 +135,10 @@ runs/r19_release.rst, runs/r18_rebuild.rst or runs/r17_release.rst:
   section 5). It stays listed as a survivor, because no test at the ports can catch it. No bench test looks up
   a clamp entry of sessions 0x800 to 0xBFF (the third clamp RAM) with a SYN; only configuration read-backs read
   that RAM.
-- The testbench does not check the exact cycle at which a waiting upstream word leaves (only that it leaves within
-  16 cycles of the word whose bytes it carries), and its time limit on such a word was not seen to fail.
+- The testbench checks the exact edge at which a waiting upstream word leaves (4 cycles after the next word's
+  acceptance, for gaps of 12 to 100 idle cycles and for middle words of a 322-byte frame), and that check failed on
+  three scratch copies of the realignment with the resume edge moved (run 24, section 6). Frames cut by a reset
+  while a word waits are not tested.
 - Clock spread (aim at most 35 ps at SS over the registers outside the `tm_*` capture group): 50.6 ps on
   candidate build A of run 22 (capture group 16.7 ps; all registers 61.6 ps, release 1.2 62.1 ps), after three
   attempts (run 22, section 2), and 44.9 ps in the routed trial of commit d06eadf; the leaf trim narrows the tree stage's estimate, and the routed leaf wires widen
