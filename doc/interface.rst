@@ -207,10 +207,10 @@ Tag  Meaning
 Frames leave in the order in which their packets arrived. The upstream path takes one word in every cycle.
 Downstream, with ``mtx_ready`` high, a stream of 65-byte packets, two words each, leaves as 73-byte frames at
 one word per cycle, one packet every two cycles (600 packets per microsecond). Encapsulated streams whose
-frames gain a word, and fragmented streams, leave at no less than 0.875 words per cycle, above the 400GbE rate
-of their frames. ``tm_ready`` is low while the elastic buffer lacks room for the largest expansion of the words
-already accepted, so the buffer never overflows whatever ``mtx_ready`` does. ``tm_ready`` also falls while a
-response waits (section 7.2).
+frames gain a word leave at no less than 0.875 words per cycle, and fragmented streams at no less than 0.800,
+above the 400GbE rate of their frames. ``tm_ready`` is low while the elastic buffer lacks room for the largest
+expansion of the words already accepted, so the buffer never overflows whatever ``mtx_ready`` does.
+``tm_ready`` also falls while a response waits (section 7.2).
 
 6 Upstream
 ==========

@@ -790,20 +790,23 @@ only while at least 32 words are free.
 
 The other 96 words absorb pauses of ``mtx_ready``. When ``tm_ready`` rises again the buffer still holds about 96
 words, far more than the 12 cycles a new word takes to reach the buffer. With ``mtx_ready`` high and packets
-always waiting on ``tm_*``, the output rates below were measured by the bench test ``+test=throughput`` (run 23),
-over 192 points of packet size (57 to 9,000 bytes) and MRU (68 to 16,379). Every point lies above the 400GbE
-frame rate of its own frames, counted with 20 bytes of preamble and gap.
+always waiting on ``tm_*``, the output rates below were measured by the bench test ``+test=throughput`` (run 25),
+over its 192 points of packet size (57 to 9,000 bytes) and MRU (68 to 16,379) and 35 more points at MRUs of 68,
+108, 112, 196 and 212. Every point lies above the 400GbE frame rate of its own frames, counted with 20 bytes of
+preamble and gap.
 
 =====================================================  =================  =====================================
 Stream                                                 Words per cycle    Lowest ratio to the 400GbE rate
 =====================================================  =================  =====================================
-Packets that keep their word count                     1.000              1.020 (57-byte packets, 65-byte frames)
-Packets that gain a word at encapsulation              0.875 to 0.965     1.218 (185 bytes)
-Fragmented packets                                     0.875 to 1.000     1.149 (1,205 bytes at MRU 124)
+Packets that keep their word count                     1.000              1.116 (65-byte packets, 73-byte frames)
+Packets that gain a word at encapsulation              0.875 to 1.000     1.020 (57-byte packets, 65-byte frames)
+Fragmented packets                                     0.800 to 1.000     1.052 (129-byte packets at MRU 68 to 112)
 =====================================================  =================  =====================================
 
-The lowest rate, 0.875 words per cycle, is reached by 380-byte packets (six words to seven) and by fragmented
-streams at MRU 124 and 576.
+The lowest rate, 0.800 words per cycle, is reached by fragmented streams. A 129-byte packet at an MRU of 68 to
+112 leaves as two frames of four words in all, in five cycles, and a 1,068-byte packet at MRU 196 as six frames of
+four words each, in 30 cycles. Streams that are not fragmented leave at 0.875 words per cycle or more, the lowest
+being 380-byte packets (six words to seven).
 
 8.7 Transmit skid
 -----------------

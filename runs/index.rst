@@ -285,3 +285,5 @@ The area is the placed standard-cell area without taps and macros. The records f
   and one ``make signoff`` of the repaired RTL from an empty build folder): ``r23_function_fixes.rst``
 * Run 24 (the clock slew of a leaf net that also clocks a register, repaired in the tree stage and built on run
   23's placement through detailed routing; mutant 15 proved to change no port): ``r24_clock_slew.rst``
+* Run 25 (the lowest downstream output rate, measured on the RTL of runs 23 and 24, no layout):
+  ``r25_output_rates.rst``
