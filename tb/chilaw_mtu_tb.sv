@@ -1890,6 +1890,23 @@ module chilaw_mtu_tb;
     send_tm(packet, 0, 1'b1);
   endfunction
 
+  // SYN whose MSS option lies inside the scan window, IPv4 or IPv6
+  function automatic byte_q window_syn(int session, logic [15:0] mss);
+    byte_q options;
+    int    position;
+    int    option_length;
+    position      = stimulus::random_range(0, 20);
+    option_length = 4 * stimulus::random_range((position + 7) / 4, 10);
+    options       = stimulus::mss_options(option_length, position, mss);
+    if (stimulus::chance(25)) begin
+      return stimulus::pppoe_frame(stimulus::tcp_ipv6_frame(5 + option_length / 4, options, stimulus::random_range(0, 20),
+                                                            8'h02, 16'(stimulus::random32())), session);
+    end
+    return stimulus::pppoe_frame(stimulus::tcp_ipv4_frame(stimulus::random_range(5, 15), 5 + option_length / 4, options,
+                                                          stimulus::random_range(0, 20), 8'h02,
+                                                          16'(stimulus::random32())), session);
+  endfunction
+
   // ===========================================================================
   // Model self-test
   // ===========================================================================
@@ -2172,8 +2189,19 @@ module chilaw_mtu_tb;
     logic [15:0] mss;
     byte_q       options;
     byte_q       frame_bytes;
+    byte_q       packet;
     int          gaps[$];
     int          offsets[$];
+    int          words[$];
+    int          sessions[$];
+    logic [15:0] entries[$];
+    int          order[$];
+    int          edges[$];
+    int          clamped_syns[4][4];
+    int          unchanged_syns[4][2];
+    int          clamped_total;
+    int          off_total;
+    int          below_total;
 
     for (int i = 0; i < 16; i++) begin
       write_clamp(i, clamp_entry(i != 5, 536 + 64 * i));
@@ -2303,6 +2331,113 @@ module chilaw_mtu_tb;
     end
     read_status();
     wait_quiet();
+
+    // Every clamp memory and quarter
+    // Words 0x00 and 0xff and the walking ones and zeros of the word address
+    // are written in all four memories, so a lookup that takes a wrong memory,
+    // word or quarter reads another written entry. Every entry has its own MSS,
+    // so that entry gives another result on a SYN that is clamped.
+    clamped_syns   = '{default: '{default: 0}};
+    unchanged_syns = '{default: '{default: 0}};
+    clamped_total  = 0;
+    off_total      = 0;
+    below_total    = 0;
+    words          = {8'h00, 8'hff};
+    for (int address_bit = 0; address_bit < 8; address_bit++) begin
+      words.push_back(1 << address_bit);
+      words.push_back(8'hff ^ (1 << address_bit));
+    end
+    for (int memory = 0; memory < 4; memory++) begin
+      packet = {};
+      foreach (words[w]) begin
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          int session;
+          session = 1024 * memory + 4 * words[w] + quarter;
+          entries.push_back(clamp_entry((w + quarter + memory) % 7 != 3, 600 + 5 * sessions.size()));
+          sessions.push_back(session);
+          add_command(packet, OP_CLAMP_WRITE, 16'(session), {16'd0, entries[$]});
+        end
+      end
+      send_tm(packet, 0, 1'b1);
+    end
+    wait_quiet();
+
+    // One SYN on each entry in shuffled order, so that lookups of different
+    // memories follow each other, then the memory edges back to back
+    foreach (sessions[i]) begin
+      order.push_back(i);
+    end
+    for (int i = order.size() - 1; i > 0; i--) begin
+      int other;
+      int kept;
+      other        = stimulus::random_range(0, i);
+      kept         = order[i];
+      order[i]     = order[other];
+      order[other] = kept;
+    end
+    edges = {12'h3ff, 12'h400, 12'h7ff, 12'h800, 12'hbff, 12'hc00, 12'hfff, 12'h000};
+    foreach (edges[e]) begin
+      foreach (sessions[i]) begin
+        if (sessions[i] == edges[e]) begin
+          order.push_back(i);
+        end
+      end
+    end
+    if (order.size() != sessions.size() + edges.size()) begin
+      fail("bench error: a memory edge is missing from the clamp entries");
+    end
+    foreach (order[n]) begin
+      int             i;
+      int             limit;
+      int             memory;
+      int             quarter;
+      upstream_result predicted;
+      i       = order[n];
+      limit   = int'(entries[i][14:0]);
+      memory  = sessions[i] / 1024;
+      quarter = sessions[i] % 4;
+      if (entries[i][15] && (n % 5 == 2)) begin
+        case (stimulus::random_range(0, 2))
+          0:       mss = 16'(limit);
+          1:       mss = 16'(limit - 1);
+          default: mss = 16'(stimulus::random_range(1, limit - 1));
+        endcase
+      end else begin
+        case (stimulus::random_range(0, 4))
+          0:       mss = 16'(limit + 1);
+          1:       mss = 16'hffff;
+          default: mss = 16'(stimulus::random_range(limit + 1, 65535));
+        endcase
+      end
+      frame_bytes = window_syn(sessions[i], mss);
+      predicted   = upstream_frame(frame_bytes, entries[i], 1'b0, 1'b0);
+      if (!predicted.mss_found || predicted.out.tag != CLS_NORMAL) begin
+        fail($sformatf("bench error: SYN on clamp entry %03h not read with tag 0", sessions[i]));
+      end
+      if (predicted.clamped) begin
+        clamped_syns[memory][quarter]++;
+      end else begin
+        unchanged_syns[memory][entries[i][15]]++;
+      end
+      send_mrx(frame_bytes, (n < sessions.size()) ? stimulus::random_range(0, 1) : 0, 0);
+    end
+    wait_quiet();
+    for (int memory = 0; memory < 4; memory++) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        if (clamped_syns[memory][quarter] == 0) begin
+          fail($sformatf("bench error: no clamped SYN on clamp memory %0d quarter %0d", memory, quarter));
+        end
+        clamped_total += clamped_syns[memory][quarter];
+      end
+      if (unchanged_syns[memory][0] == 0 || unchanged_syns[memory][1] == 0) begin
+        fail($sformatf("bench error: clamp memory %0d lacks a SYN with clamping off or with its MSS at or below the limit",
+                       memory));
+      end
+      off_total   += unchanged_syns[memory][0];
+      below_total += unchanged_syns[memory][1];
+    end
+    $display("clamp memories: %0d SYNs on %0d entries, %0d clamped, %0d with clamping off, %0d at or below the limit",
+             order.size(), sessions.size(), clamped_total, off_total, below_total);
   endtask
 
   task automatic test_config();
