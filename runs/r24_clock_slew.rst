@@ -111,9 +111,9 @@ before traffic.
 A scratch run outside the repository compared the testbench's twelve sign-off runs on the design and on a copy
 with the mutant: a 64-bit hash of every output port in every cycle was equal in all twelve, while the held enable
 added 3,166 to 21,612 reads a run. ``signoff run --only mutants`` on commit 02f4a7c again listed survivor 15 and
-control survivor 102. The mutant stays listed as a survivor. Note that no bench test looks up a clamp entry of
-sessions 0x800 to 0xBFF with a SYN: the third clamp RAM is read only by the configuration read-backs of the
-``config`` run, 20 times.
+control survivor 102. The mutant stays listed as a survivor. The ``config`` run looks up the third clamp RAM with
+SYNs on two of its words (sessions 0x848 to 0x84B and 0xA4B), and since commit 321856f the ``clamp`` run looks up
+every clamp RAM and quarter with SYNs on 18 words of each.
 
 6 Waiting upstream word
 =======================

@@ -132,9 +132,10 @@ runs/r19_release.rst, runs/r18_rebuild.rst or runs/r17_release.rst:
   survives every test, beside the control survivor of earlier runs (run 23, section 5). It changes no port:
   `make prove-ram-enables` proves that no clamp or session RAM write enable rises without its chip enable and that
   every BIST access comes with its select, so the held enable adds only reads that nothing samples (run 24,
-  section 5). It stays listed as a survivor, because no test at the ports can catch it. No bench test looks up
-  a clamp entry of sessions 0x800 to 0xBFF (the third clamp RAM) with a SYN; only configuration read-backs read
-  that RAM.
+  section 5). It stays listed as a survivor, because no test at the ports can catch it.
+- The `clamp` bench run looks up 18 of the 256 words of each clamp RAM with SYNs (words 0x00 and 0xFF and the
+  walking ones and zeros of the word address, every quarter), so a decode fault on another single word can go
+  unseen. Its new lookups never meet a clamp write in flight; the `config` run covers that race.
 - The testbench checks the exact edge at which a waiting upstream word leaves (4 cycles after the next word's
   acceptance, for gaps of 12 to 100 idle cycles and for middle words of a 322-byte frame), and that check failed on
   three scratch copies of the realignment with the resume edge moved (run 24, section 6). Frames cut by a reset
