@@ -245,6 +245,9 @@ Run  Commit      Stage reached    Window (bytes)  WNS ps   TNS ps   Hold    Over
                  (twin for a
                  register net)
 24   30ae4cb     global route     24              -39.8    -132.6   +1.1    0         n/a    104,538    17,670
+24   558dc18     detailed route   24              -33.7    n/a      -3.4    n/a       0      n/a        n/a
+24   558dc18     ECO round 1      24              +14.2    n/a      +2.2    n/a       0      n/a        n/a
+24   558dc18     sign-off run     24              +14.3    0        +2.2    n/a       0      104,538    17,670
 ===  ==========  ===============  ==============  =======  =======  ======  ========  =====  =========  ========
 
 The area is the placed standard-cell area without taps and macros. The records follow.
@@ -284,6 +287,7 @@ The area is the placed standard-cell area without taps and macros. The records f
 * Run 23 (five function repairs with their tests, the output rates measured, leaves at their largest size split,
   and one ``make signoff`` of the repaired RTL from an empty build folder): ``r23_function_fixes.rst``
 * Run 24 (the clock slew of a leaf net that also clocks a register, repaired in the tree stage and built on run
-  23's placement through detailed routing; mutant 15 proved to change no port): ``r24_clock_slew.rst``
+  23's placement; mutant 15 proved to change no port; one ``make signoff`` of commit 558dc18 from the global
+  route on, SIGNOFF PASS): ``r24_clock_slew.rst``
 * Run 25 (the lowest downstream output rate, measured on the RTL of runs 23 and 24, no layout):
   ``r25_output_rates.rst``

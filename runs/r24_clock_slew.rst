@@ -3,7 +3,8 @@ Run 24: clock slew of a mixed leaf net
 ==========================================
 
 Run 23's own clock tree check failed on 7 clock pins behind one net (74.0 ps at SS against 60 ps). Run 24 traces
-the cause, repairs it in the tree stage (commit 30ae4cb), and builds the repaired tree on run 23's placement.
+the cause, repairs it in the tree stage (commit 30ae4cb), builds the repaired tree on run 23's placement, and signs
+off the result with one ``make signoff`` of commit 558dc18 from the global route on (section 4).
 The RTL, constraints and every stage before the tree are those of run 23.
 
 1 Cause
@@ -73,11 +74,70 @@ Global route met no overflow, with -39.8 ps of setup (TNS -132.6 ps) and +1.1 ps
 registers of a delay line clone. The same survey of run 23's global route database read 84.2 to 93.2 ps at the
 seven pins of the failing net and 56.3 ps at the next pin.
 
-4 Routed result
-===============
+4 Routed result and sign-off
+============================
 
-The detailed route had not ended when this record was written, so no extracted figure of run 24 is given. No
-ECO, final stage, views, sign-off run or own check ran on it.
+``make signoff SIGNOFF_JOBS=10`` ran in a fresh clone of commit 558dc18 (whose flow equals that of 30ae4cb) on a
+copy of the build folder above, with the content stamps of every stage up to the global route equal to those of
+558dc18, so ``make`` began at the detailed route. The folder did not start empty, and no second build was made.
+
+Detailed routing took 96.5 minutes at 8 threads and peaked at 32.5 GB reported by the router. Its markers fell
+from 42,524 after the first pass through 6,791, 5,654, 224, 11 and 1 to 0. On the extracted routed layout the
+ECO read -33.7 ps of setup at SS and -3.4 ps of hold at FF. Flavour swaps alone repaired it (two setup passes of 25 and
+26 cells to SLVT, 19 cells for hold, 23 slew drivers) with no cell moved and no net rerouted:
+
+::
+
+  Round 1, session on extracted parasitics: worst setup -33.7 ps, worst hold -3.4 ps
+  Round 1 after setup swaps: worst setup 14.2 ps
+  Round 1 after hold swaps: worst hold 2.2 ps
+  ECO round 1: 0 nets touched, wires of 0 destroyed, 0 cells new, moved or resized
+
+The own clock tree check on the final layout, extracted, passed in every mode and corner (``logs/own/clock_tree.log``):
+
+::
+
+  mode   corner   pins  worst_slew_ps  over_limit  latency_min_ps  latency_mean_ps  latency_max_ps  skew_ps  port_skew_ps
+  func   slow    35606           55.7           0           358.1            391.9           422.7     64.6          51.9
+  func   fast    35606           37.8           0           226.5            246.5           265.9     39.4          34.8
+  CLOCK TREE PASS
+
+The sign-off run of ``make signoff`` (``signoff run signoff/chilaw_mtu.toml -j 10 --record``) took 4,123 s and
+ended:
+
+::
+
+  figures: ... power_mw=200.04 period_ns=0.833 setup_slack_ns=0.014262 hold_slack_ns=0.00217 timed_endpoints=1.8227e+05
+  SIGNOFF PASS chilaw_mtu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The own checks (scan chains, scan shift, four-state reset, clock tree, targets) and their planted-fault tests all
+passed beside it. The table gives the main figures.
+
+==================================  ==========================================  ===============================
+Figure                              Run 24                                      Run 23
+==================================  ==========================================  ===============================
+Setup, SS / TT / FF                 +14.3 / +94.4 / +138.8 ps                   +14.4 ps at SS
+Hold, FF / TT / SS                  +2.2 / +8.4 / +15.8 ps                      +2.1 ps at FF
+Worst slew                          271.4 ps at SS (limit 320 ps)
+Static IR drop, VDD / VSS           1.18% / 0.87% (limit 2%)
+Power, workload at TT               200.0 mW                                    200.2 mW
+Worst clock-tree pin slew, SS       55.7 ps (limit 60 ps)                       74.0 ps
+Register skew, SS / FF              64.6 / 39.4 ps
+Placed cells, cell area             104,538, 17,670 um2
+Wire length                         886,319 um
+SLVT share                          2.36%
+Coverage, lines / branches          100% / 99.84%
+Mutants caught, all / control       29 of 30 / 19 of 20 (survivors 15 and 102)
+==================================  ==========================================  ===============================
+
+On the same layout ``make compare-model`` passed all nine models, every figure within 0.01 ps of the block's,
+``make model-arcs`` drew the integration notes' arc table, and ``make ref-offset`` put the reference register
+(``buffer_ram_wd[848]$_DFFE_PP_/CLK``) on the mean arrival at SS (364.2 ps) and 0.6 ps before it at FF in every
+mode. The layout picture of the final stage is ``r24_layout.png`` (``make layout-image IMAGE_STAGE=final``).
+
+The sign-off bench, coverage and mutants above ran on the testbench of 558dc18. ``signoff run --only
+bench,coverage,mutants`` on commit 9bef2cd, whose ``clamp`` run looks up every clamp RAM and quarter, passed with
+the same figures (bench 15 of 15, lines 100%, branches 99.84%, mutants 29 of 30 and 19 of 20 control).
 
 5 Mutant 15
 ===========
