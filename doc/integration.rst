@@ -10,14 +10,11 @@ block at 1.2 GHz with 16 SRAM macros, and the chip carries twelve instances of i
 the behaviour at the ports are given in the Chilaw-MTU interface specification, and the floorplan, clocking and
 budgets in the Chilaw-MTU specification.
 
-The figures below come from the final layout of run 20 and its views, or from an earlier run where a section
-says so. Run 20 is one ``make signoff`` of commit 38d7270 from an empty build folder, the build of release 1.2,
-whose ECO stage repaired the routed layout by threshold voltage swaps alone. Its sign-off run ended in SIGNOFF
-PASS (run 20 record, section 6), and a second build of the same commit from another empty folder wrote the same
-databases and GDS (section 5 of that record). Run 20's netlist, floorplan, pins, bumps and placement are those of
-run 19 (release 1.1); its power grid joins the M1 and M2 rails through one V1 cut every 0.54 um instead of one
-every 54 nm, and its detailed routes differ from run 19's (the router's marker counts differed in its first
-iterations), with the same wire length to 1 um.
+The figures below come from the final layout of run 24 and its views, or from an earlier run where a section
+says so. Run 24 is one ``make signoff`` of commit 558dc18, restarted at the detailed route from a global route whose
+content stamps equal that commit's, and its sign-off run ended in SIGNOFF PASS (run 24 record, section 4). It is
+no release: no second build and no release run were made. Release 1.2 is run 20, one ``make signoff`` of commit
+38d7270 from an empty build folder, whose views these notes described before the function repairs of run 23.
 
 2 Outline and pins
 ==================
@@ -117,10 +114,9 @@ and 4 mW for each ``fakeram7_64x256``, 40 mW in all (specification, section 7.5)
 bumps and any chip-level distribution above the M9 feed points is not part of that figure and adds to it, so the
 chip's share is its total budget less the block's 2%.
 
-The final layout of run 20 gives a worst static drop of 1.70% on ``VDD`` and 1.69% on ``VSS`` (sign-off's
-``ir`` check) at a block power of 200.8 mW (sign-off's ``power`` check); run 19's, with the denser V1 cuts, gave
-1.59%, 1.40% and 200.8 mW, and run 17's 1.59%, 1.40% and 202.7 mW. Both rest on the assumed macro power and are
-estimates.
+The final layout of run 24, with M5 straps every 2.7 um, gives a worst static drop of 1.18% on ``VDD`` and 0.87%
+on ``VSS`` (sign-off's ``ir`` check) at a block power of 200.0 mW (sign-off's ``power`` check); release 1.2
+(run 20) gave 1.70%, 1.69% and 200.8 mW. Both rest on the assumed macro power and are estimates.
 
 4 Clock
 =======
@@ -147,18 +143,17 @@ delay and the slew at the pin buffer beyond the figures below.
 The port budgets count from the mean clock arrival at the block's registers (section 5). The chip-level tree
 must therefore treat the ``clk`` pin of each instance as a sink whose insertion delay is that mean arrival, so
 that the block's registers and the chip top's registers at its interfaces are clocked together. The figures of
-the final layout of run 20 are listed below, from ``make clock-tree`` and the models of ``make views``; they
-equal run 19's.
+the final layout of run 24 are listed below, from ``make clock-tree`` and the models of ``make views``.
 
 =========================================  ==================================================================
 Figure                                     Value
 =========================================  ==================================================================
-Mean arrival at the registers, SS          392.5 ps
-Mean arrival at the registers, FF          247.3 ps
-Spread at the port registers, SS and FF    54.9 ps and 36.6 ps
-Skew over all registers, SS                62.1 ps (357.5 to 419.6 ps)
-Clock tree path in the SS models           302.8 to 398.6 ps (minimum and maximum, both edges)
-Clock tree path in the FF models           196.1 to 253.8 ps (minimum and maximum, both edges)
+Mean arrival at the registers, SS          391.9 ps
+Mean arrival at the registers, FF          246.5 ps
+Spread at the port registers, SS and FF    51.9 ps and 34.8 ps
+Skew over all registers, SS                64.6 ps (358.1 to 422.7 ps)
+Clock tree path in the SS models           303.6 to 404.5 ps (minimum and maximum, both edges)
+Clock tree path in the FF models           195.2 to 253.8 ps (minimum and maximum, both edges)
 =========================================  ==================================================================
 
 The Liberty models carry the insertion delay as the minimum and maximum clock tree path of ``clk``, which a
@@ -326,8 +321,8 @@ delay tables of every clock-to-output arc moved down by the output's latest less
 taken in the same session as ``write_timing_model`` takes them, without derates and port delays. Its transition
 tables, input arcs and clock tree paths are those of the written model, so the two models of SS hold the same
 arcs. At FF the written model is only the base of the hold model and stays in ``build/chilaw_mtu/timing_model``.
-The ``func`` models of run 20 moved 2,136 clock-to-output tables down by up to 28.7 ps at SS and 15.9 ps at FF,
-as run 19's (run 17: 28.4 ps and 16.1 ps).
+The ``func`` models of run 24 moved 2,136 clock-to-output tables down by up to 27.5 ps at SS and 14.3 ps at FF
+(run 20: 28.7 ps and 15.9 ps).
 
 The ``shift`` models are written with ``test_scan_en`` free instead of held at 1, so that they carry the setup and
 hold of the scan enable at every scan flop and clock gate that it reaches, which the chip top times where the
@@ -335,8 +330,8 @@ enable switches between shift and capture. Each scan input reaches the first flo
 output comes from the last flop of its chain, and the arcs of the other ports are present in ``shift`` as well.
 Setup and hold arcs do not depend on the period, so the chip top applies the 10 ns of ``shift`` itself.
 
-The worst arcs of the ``func`` models of run 20 are listed below over the 106 ports that ``make compare-model``
-compares, in ps, as ``make model-arcs`` draws them from its model figures (run 19's models give the same table).
+The worst arcs of the ``func`` models of run 24 are listed below over the 106 ports that ``make compare-model``
+compares, in ps, as ``make model-arcs`` draws them from its model figures.
 Setup and the latest clock to output come from the setup model, hold and the earliest clock to output from the
 hold model of the corner. Setup and hold count from the ``clk`` pin, so a negative setup lets data arrive after
 the edge. The figures rest on the typical-only macro views and are estimates.
@@ -344,23 +339,23 @@ the edge. The figures rest on the typical-only macro views and are estimates.
 =======================  ======  =============  ============  =============  ===============
 Interface                Corner  Largest setup  Largest hold  Latest output  Earliest output
 =======================  ======  =============  ============  =============  ===============
-``tm_*``                 SS      -215.8         262.4         474.7          448.0
-``tm_*``                 FF                     183.3                        272.8
-``cls_*``                SS      -220.0         261.7         469.4          416.4
-``cls_*``                FF                     182.3                        255.7
-``mtx_*`` and ``mrx_*``  SS      -3.2           279.0         614.2          438.3
-``mtx_*`` and ``mrx_*``  FF                     181.2                        270.6
-``test_*``               SS      -141.3         231.1         604.6          428.6
-``test_*``               FF                     175.9                        264.9
+``tm_*``                 SS      -168.7         233.7         480.3          454.1
+``tm_*``                 FF                     164.0                        276.0
+``cls_*``                SS      -164.5         217.1         469.9          406.5
+``cls_*``                FF                     156.4                        250.2
+``mtx_*`` and ``mrx_*``  SS      -2.0           272.0         605.3          444.6
+``mtx_*`` and ``mrx_*``  FF                     181.2                        275.9
+``test_*``               SS      -70.2          236.1         602.3          435.7
+``test_*``               FF                     176.0                        266.9
 =======================  ======  =============  ============  =============  ===============
 
 ``make compare-model`` times the block (final database, SPEF, the same constraint copies and libraries) and each
 model in a wrapper, one session each, in every mode and corner. It compares every port of each interface, but only
 the lowest, middle and highest bit of a bus wider than 16 bits, without derates, and only the figures of the
 model's own check: setup and the latest clock to output for a setup model, hold and the earliest clock to output
-for a hold model. A figure missing on either side or more than 5 ps off fails. On the final layout of run 20 all
-nine models passed, each with every figure within 0.01 ps of the block's (run 20 record, section 8), as on runs
-17 and 19.
+for a hold model. A figure missing on either side or more than 5 ps off fails. On the final layout of run 24 all
+nine models passed, each with every figure within 0.01 ps of the block's (run 24 record, section 4), as on runs
+17, 19 and 20.
 
 8.3 Constraints
 ---------------
@@ -399,11 +394,11 @@ File                                                Reader
 
 In the resolved files the drivers and loads stand for the chip top and give way to the real ones in a flat
 analysis. The reference register is the one nearest the mean arrival at SS,
-``session_ram_wd[319]$_DFFE_PP_/CLK`` in every mode. ``make ref-offset`` measures its clock arrival against the mean
-arrival of the registers at each corner, both by the SDC helper's definitions: on run 20's layout it lies on the
-mean at SS (364.5 ps) and 0.4 ps before it at FF (230.0 ps against 230.4 ps) in every mode, as on run 19's, so a
-flat analysis at FF with these files counts the budgets from 0.4 ps earlier than sign-off does. On run 17's layout
-the offset at FF was 3.3 ps the other way.
+``buffer_ram_wd[848]$_DFFE_PP_/CLK`` in every mode on run 24's layout. ``make ref-offset`` measures its clock
+arrival against the mean arrival of the registers at each corner, both by the SDC helper's definitions: on run
+24's layout it lies on the mean at SS (364.2 ps) and 0.6 ps before it at FF (229.1 ps against 229.7 ps) in every
+mode, so a flat analysis at FF with these files counts the budgets from 0.6 ps earlier than sign-off does. On run
+20's layout the offset at FF was 0.4 ps, and on run 17's 3.3 ps the other way.
 
 8.4 Abstract, layout, netlists and parasitics
 ---------------------------------------------
@@ -453,7 +448,7 @@ The ``shift`` models leave ``test_scan_en`` free, which no sign-off mode does, s
 arcs in these models are the block's own timing from the pin, but the block's sign-off has not judged them.
 
 The resolved constraints of each mode are written at SS, and at FF their budgets count from a register clocked
-0.4 ps before the mean arrival (section 8.3).
+0.6 ps before the mean arrival (section 8.3).
 
 The GDS carries no macro layout, and the SPEF of both corners comes from one set of extraction rules.
 

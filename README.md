@@ -7,83 +7,76 @@ Upstream frames from the MAC are decapsulated, and the MSS option of TCP SYNs is
 classifier. Configuration packets arrive in band and are answered on the upstream output. Memory BIST runs
 March C- on all macros, and every flop is on one of 16 scan chains.
 
-![chilaw_mtu, final layout of run 20](runs/layout.png)
+![chilaw_mtu, final layout of run 24](runs/r24_layout.png)
 
-The picture shows the final layout of run 20 (runs/r20_release.rst), drawn by the two commands of `make
-layout-image IMAGE_STAGE=final`; it is byte for byte the picture of run 19, whose placement run 20 repeats: the session table in two columns at the west edge, the elastic buffer in the
+The picture shows the final layout of run 24 (runs/r24_clock_slew.rst), drawn by the two commands of `make
+layout-image IMAGE_STAGE=final`: the session table in two columns at the west edge, the elastic buffer in the
 south of the downstream lane, the clamp table at the east edge, scan flops in dark blue, other cells in light
-blue, clock tree buffers and clock gate clones in red, and the bus pins on the north and south edges.
+blue, clock tree buffers and clock gate clones in red, and the bus pins on the north and south edges. The final
+layout of release 1.2 (run 20) is runs/layout.png.
 
-**Status: SIGNOFF PASS from one `make signoff` of commit 38d7270 in an empty build folder (run 20); release 1.2
-signed off by `signoff run --release` at commit 0e0f37e.** Run 20 built the clock-gated netlist (88,296 logic
-cells, 147 clock gates split into clones that take the place of leaf buffers, a buffer at every port but `clk`, M8
-and M9 straps every 5.4 um) from synthesis to GDS and the views in one call, and a second build of the same commit
-from another empty folder wrote identical databases at every stage from the synthesis netlist to the GDS. Commit
-38d7270 differs from release 1.1 (run 19) in one line of the power grid: the M1 and M2 rails meet through one V1
-cut every 0.54 um instead of one every 54 nm, which took the detailed router's peak from 41.3 to 43.1 GB down to
-32.0 GB (runs/r20_release.rst). Its ECO stage repaired the routed layout by threshold voltage swaps alone (one
-cell for setup, 64 for hold, 20 slew drivers), so no cell moved and the layout kept the 0 markers of detailed
-routing. The sign-off run of `make signoff` (`signoff run signoff/chilaw_mtu.toml -j 10 --record`) ended in
-SIGNOFF PASS with 27 checks passed and none open (signoff/pending is empty; the lock check had nothing to compare
-in that clone): setup +12.2 ps at SS, hold +2.0 ps at FF, worst slew 255.7 ps against 320 ps, IR drop 1.70% and
-1.69% against 2%, 200.8 mW. `signoff run signoff/chilaw_mtu.toml --release -j 12` on the same build folder, from
-the project's checkout at commit 0e0f37e (38d7270, report targets that touch no stage, and the run's
-runs/signoff.csv), then ended in SIGNOFF PASS with 29 checks passed, the lock and record checks among them: this is
-release 1.2. Releases 1.0 (run 17, runs/r17_release.rst) and 1.1 (run 19, runs/r19_release.rst) stay described as
-they were built. The views for chip integration (doc/integration.rst) were built from run 20's final layout.
+**Status: SIGNOFF PASS from one `make signoff` of commit 558dc18 (run 24), which restarted at the detailed route
+from a global route whose content stamps equal that commit's. The last release is 1.2 (run 20, commit 38d7270,
+signed off by `signoff run --release` at commit 0e0f37e); run 24 is no release.**
 
-**The RTL at the head of main is that of run 23 (runs/r23_function_fixes.rst), and its flow that of run 24
-(runs/r24_clock_slew.rst).** Five function repairs went into the RTL after release 1.2: every clock gate takes
-`test_scan_en` as its test enable, so registers hold through their gates in `mbist` and scan capture as in `func`;
-the fragmenter counts 8-byte units in 12 bits for MRUs up to 16,383; a decapsulated upstream word waits in the last
-delay stage for a next word that comes 13 or more cycles late; frames shorter than 14 bytes have no Ethertype; and
-a pin start of memory BIST no longer waits for the MAC. The testbench has a test of each, which failed before its
-repair. The flow since release 1.2 repairs hold with `HB4xp67` delay cells, builds M5 straps every 2.7 um, trims
-and merges the clock leaves within their reach, and splits a leaf cell that is at its largest size and still over
-52 ps of slew at the tree stage (runs 21 and 22). Run 23 is one `make signoff` of commit c188bd0 from an empty
-build folder: its sign-off run failed on the structure check alone (the unread `test_mode`, allowed since), and its
-own clock tree check failed on seven clock pins of one net. The tree stage now gives the slow clock gates and buffers
-of a net that also clocks registers to a twin of the net's driver (commit 30ae4cb). Run 24 built that tree on run
-23's placement through global routing with no clock-tree pin over 55.2 ps on the estimate; its detailed route had
-not ended when this was written (run 24). No `make signoff` of the repaired RTL has passed, so no layout
-of it is signed off. Releases 1.0 to 1.2 stay described as built, and no release 1.3 was made. To rebuild release
-1.2, check out 38d7270.
+The RTL at the head of main is that of run 23 (runs/r23_function_fixes.rst). Five function repairs went into it
+after release 1.2: every clock gate takes `test_scan_en` as its test enable, so registers hold through their gates
+in `mbist` and scan capture as in `func`; the fragmenter counts 8-byte units in 12 bits for MRUs up to 16,383; a
+decapsulated upstream word waits in the last delay stage for a next word that comes 13 or more cycles late;
+frames shorter than 14 bytes have no Ethertype; and a pin start of memory BIST no longer waits for the MAC. The
+testbench has a test of each, which failed before its repair. The flow since release 1.2 repairs hold with
+`HB4xp67` delay cells, builds M5 straps every 2.7 um, trims and merges the clock leaves within their reach, splits
+a leaf cell that is at its largest size and still over 52 ps of slew (runs 21 and 22), and gives the slow clock
+gates and buffers of a net that also clocks registers to a twin of the net's driver (run 24).
+
+Run 23, one `make signoff` of commit c188bd0 from an empty build folder, failed its own clock tree check on seven
+clock pins of one net. Run 24 repaired the tree stage and built the repaired tree on run 23's placed database,
+whose content stamps equal those of the repair. `make signoff` of commit 558dc18 then ran from the detailed route
+on: 0 router markers, an ECO by threshold voltage swaps alone (no cell moved), and a sign-off run (`signoff run
+signoff/chilaw_mtu.toml -j 10 --record`) that ended in SIGNOFF PASS with 27 checks passed and none open: setup
++14.3 ps at SS, hold +2.2 ps at FF, worst slew 271.4 ps against 320 ps, IR drop 1.18% and 0.87% against 2%,
+200.0 mW. The own checks and their planted-fault tests passed beside it, the clock tree check with a worst clock
+pin of 55.7 ps against 60 ps. The views for chip integration (doc/integration.rst) were built from run 24's final
+layout. No second build of 558dc18, no `make compare-builds` and no release run were made on run 24. The head
+commit differs from 558dc18 in the testbench (the `clamp` run looks up every clamp RAM), documents and run records,
+none of which any stage reads. To rebuild release 1.2, check out 38d7270.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are listed in runs/index.rst. The figures of run 20 come from the
-whole `signoff run` of `make signoff` of commit 38d7270 from an empty build folder, equal in its release run, and
-from the project's own checks beside it; runs/signoff.csv holds its recorded figures.
+Each figure names the run that made it. Runs are listed in runs/index.rst. The figures of run 24 come from the
+whole `signoff run` of `make signoff` of commit 558dc18 and from the project's own checks beside it;
+runs/signoff.csv holds its recorded figures. The bench, coverage and mutant figures were the same on the testbench
+of the head commit (`signoff run --only bench,coverage,mutants` at 9bef2cd).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Downstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | run 20, sign-off bench (`+test=workload`) |
-| Upstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | run 20, sign-off bench (`+test=workload`) |
-| Upstream latency, TCP header word to first word out | at most 16 cycles | 16 | run 20, sign-off bench |
-| Memory BIST, start to done | at most 6,000 cycles | 2,709 (command), 2,583 (pin) | run 20, sign-off bench |
-| Coverage, lines and branches | 90% | 100% and 100% | run 20, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control (one survivor, listed in runs/r14) | run 20, sign-off |
-| Logic cells after synthesis (buffers and ties aside) | at most 150,000 (limits file) | 88,296 | run 20 |
-| Die area | at most 64,826 um2 (goal) | 60,653 um2 (280.80 x 216.00 um) | run 20 |
-| Outline | 1.3:1, long edges north and south | die 1.300, core 1.306 | run 20, own check |
-| Setup at SS, 833 ps | WNS 0 | +12.2 ps, sign-off (+1.5 ps before the flavour swaps) | run 20 |
-| Hold at SS, TT and FF | 0 | +2.0 ps at FF, +7.8 ps at TT, +15.8 ps at SS, sign-off (-3.6 ps at FF before the swaps) | run 20 |
-| Slew at every pin | at most 320 ps | 255.7 ps worst at SS, none over, sign-off | run 20 |
-| Buffer at every port | every switching port | pass, sign-off | run 20 |
-| Clock skew, registers, SS | about 30 ps (plan) | 62.1 ps range on the extracted final layout (40.8 ps at FF), 54.9 ps at the port registers | run 20, own check |
-| Clock slew at every clock-tree pin | at most 60 ps | 56.9 ps worst, none over, SS, extracted | run 20, own check |
-| Static IR drop, each rail | at most 2% | 1.70% VDD, 1.69% VSS, sign-off (release 1.1: 1.59% and 1.40%) | run 20 |
-| Power | macros within the limits file | pass, 200.8 mW in all | run 20 |
-| Global route overflow | 0 | 0 | run 20 |
-| Detailed route markers, DRC, LVS | 0, pass, pass | 0 after six iterations; sign-off drc, lvs and routing pass | run 20 |
-| Detailed route peak memory | below about 40 GB (aim) | 32.0 GB reported by the router in both builds (release 1.1: 41.3 to 43.1 GB) | run 20 |
-| Final netlist against the RTL, equivalence, gate simulation, crossings, structure | pass | pass | run 20 |
-| SLVT share | at most 28% | 2.37% | run 20, own check |
-| Scan chains | 16, lengths within 10% | 16, 1,760 to 1,761 flops, every flop storing its register value | run 20, own check |
-| Rebuild | two builds of one commit equal | equal at every stage, synthesis netlist to GDS | run 20, `make compare-builds` |
+| Downstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | run 24, sign-off bench (`+test=workload`) |
+| Upstream throughput, 65-byte frames | at least 588 Mpps | 600.2 Mpps | run 24, sign-off bench (`+test=workload`) |
+| Upstream latency, TCP header word to first word out | at most 16 cycles | 16 | run 24, sign-off bench |
+| Memory BIST, start to done | at most 6,000 cycles | 2,709 (command), 2,583 (pin) | run 24, sign-off bench |
+| Coverage, lines and branches | 90% | 100% and 99.84% | run 24, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control (survivors 15 and 102, listed below) | run 24, sign-off |
+| Logic cells after synthesis (buffers and ties aside) | at most 150,000 (limits file) | 88,298 | run 24 |
+| Die area | at most 64,826 um2 (goal) | 60,653 um2 (280.80 x 216.00 um) | run 24 |
+| Outline | 1.3:1, long edges north and south | die 1.300, core 1.306 | run 24, own check |
+| Setup at SS, 833 ps | WNS 0 | +14.3 ps, sign-off (-33.7 ps before the flavour swaps) | run 24 |
+| Hold at SS, TT and FF | 0 | +2.2 ps at FF, +8.4 ps at TT, +15.8 ps at SS, sign-off (-3.4 ps at FF before the swaps) | run 24 |
+| Slew at every pin | at most 320 ps | 271.4 ps worst at SS, none over, sign-off | run 24 |
+| Buffer at every port | every switching port | pass, sign-off | run 24 |
+| Clock skew, registers, SS | about 30 ps (plan) | 64.6 ps range on the extracted final layout (39.4 ps at FF), 51.9 ps at the port registers | run 24, own check |
+| Clock slew at every clock-tree pin | at most 60 ps | 55.7 ps worst, none over, SS, extracted | run 24, own check |
+| Static IR drop, each rail | at most 2% | 1.18% VDD, 0.87% VSS, sign-off (release 1.2: 1.70% and 1.69%) | run 24 |
+| Power | macros within the limits file | pass, 200.0 mW in all | run 24 |
+| Global route overflow | 0 | 0 | run 24 |
+| Detailed route markers, DRC, LVS | 0, pass, pass | 0 after the router's last iteration; sign-off drc, lvs and routing pass | run 24 |
+| Detailed route peak memory | below about 40 GB (aim) | 32.5 GB reported by the router | run 24 |
+| Final netlist against the RTL, equivalence, gate simulation, crossings, structure | pass | pass | run 24 |
+| SLVT share | at most 28% | 2.36% | run 24, own check |
+| Scan chains | 16, lengths within 10% | 16, 1,760 to 1,761 flops, every flop storing its register value | run 24, own check |
+| Rebuild | two builds of one commit equal | equal at every stage, synthesis netlist to GDS (not run on run 24) | run 20, `make compare-builds` |
 
 The planned size was corrected to 75,000 logic cells after the first synthesis, because ASAP7 has no enable
-flop and its scan flop has only an inverted output. The design has 28,167 flops. Synthesis gates every register
+flop and its scan flop has only an inverted output. The design has 28,170 flops (run 24). Synthesis gates every register
 whose enable is shared by 16 flops or more, keeps the port registers ungated and the register copies of the RTL
 apart, and maps every flop with an inverter behind its QN, so the netlist is 18% above the planned size and well
 within the ceiling.
@@ -114,22 +107,20 @@ to 20, runs/r18_rebuild.rst, runs/r19_release.rst and runs/r20_release.rst):
   runs 19 and 20 (run 17: 3.3 ps after it), measured by `make ref-offset`; the integration notes' table of the
   models' worst arcs is drawn by `make model-arcs` from run 20's models (it was run 17's).
 
+Since release 1.2, run 24 signs off the repaired RTL of run 23 with the repaired clock tree (runs/r24_clock_slew.rst,
+section 4): `make compare-model` passes its nine models within 0.01 ps, `make model-arcs` draws the integration
+notes' arc table from them, and `make ref-offset` puts the reference register on the mean arrival at SS and
+0.6 ps before it at FF.
+
 Open, each with its figure in runs/r24_clock_slew.rst, runs/r23_function_fixes.rst, runs/r22_release.rst, runs/r21_hold_grid.rst, runs/r20_release.rst,
 runs/r19_release.rst, runs/r18_rebuild.rst or runs/r17_release.rst:
 
-- No layout of the repaired RTL is signed off. Run 23's own clock tree check failed: 7 clock pins of the tree read
-  up to 74.0 ps at SS (73.0 ps at FF) against 60 ps, the clock inputs of six `ICGx5` clones of the `cls_data` gate
-  and one leaf buffer on a net that also clocks one register, which the tree stage's slew repair left as built. Its
-  sign-off run ended in SIGNOFF FAIL on the structure check alone (the unread `test_mode` input, allowed since with
-  its reason), with setup +14.4 ps and hold +2.1 ps (run 23, section 6). Run 24 repaired the tree stage and was
-  built through global routing, its detailed route unfinished when this was written (run 24); the extracted clock
-  tree check, the ECO, final stage, views, sign-off run and own checks of a
-  `make signoff` of commit 30ae4cb or later remain to be run.
-- Runs 23 and 24 are not releases: no second build, `make compare-builds`, release run, `make compare-model`,
-  `model-arcs`, `ref-offset`, `power-groups` or `hold-classes` was run on them, so the integration notes' model,
-  arc and offset figures are still those of run 20.
+- Run 24 is no release. Its `make signoff` restarted at the detailed route from a build folder whose earlier
+  stages came from run 23's folder and from a tree-stage trial of the committed scripts, all with content stamps
+  equal to those of 558dc18, so no build of the repaired RTL from an empty folder has passed. No second build,
+  `make compare-builds`, release run, `power-groups` or `hold-classes` was run on it.
 - Mutant 15 of the sign-off mutant check (`u_clamp_ram_2.func_ce` stuck at 1 in the macro's chip enable select)
-  survives every test, beside the control survivor of earlier runs (run 23, section 5). It changes no port:
+  survives every test, beside control survivor 102 of earlier runs (run 23, section 5; run 24, section 4). It changes no port:
   `make prove-ram-enables` proves that no clamp or session RAM write enable rises without its chip enable and that
   every BIST access comes with its select, so the held enable adds only reads that nothing samples (run 24,
   section 5). It stays listed as a survivor, because no test at the ports can catch it.
@@ -142,20 +133,21 @@ runs/r19_release.rst, runs/r18_rebuild.rst or runs/r17_release.rst:
   while a word waits are not tested.
 - Clock spread (aim at most 35 ps at SS over the registers outside the `tm_*` capture group): 50.6 ps on
   candidate build A of run 22 (capture group 16.7 ps; all registers 61.6 ps, release 1.2 62.1 ps), after three
-  attempts (run 22, section 2), and 44.9 ps in the routed trial of commit d06eadf; the leaf trim narrows the tree stage's estimate, and the routed leaf wires widen
-  it again, most at the latest clock gate clones, already `ICGx5`.
-- Power (aim below 195 mW): 198.5 mW on candidate build A of run 22 (release 1.2: 200.8 mW); the hold cells fell
+  attempts (run 22, section 2), and 44.9 ps in the routed trial of commit d06eadf; the leaf trim narrows the tree
+  stage's estimate, and the routed leaf wires widen it again, most at the latest clock gate clones, already
+  `ICGx5`. Run 24 reads 60.6 ps outside the capture group and 64.6 ps over all registers at SS.
+- Power (aim below 195 mW): 200.0 mW in run 24, 198.5 mW on candidate build A of run 22 (release 1.2: 200.8 mW); the hold cells fell
   from 2.205 to 0.767 mW, and the macros with their access take 94.1 mW that the workload fixes.
 - Release 1.2's static IR drop (1.70% on VDD, 1.69% on VSS, limit 2%) peaks under a cluster of clock buffers
   beside a buffer memory where the M5 straps miss the rails (run 21, section 2). With M5 straps every 2.7 um the
-  sign-off run of run 22's candidate read 1.18% and 0.85%; that layout is not a release. Why 54 nm and 108 nm V1
+  sign-off runs of run 22's candidate and of run 24 read 1.18% and 0.85% to 0.87%. Why 54 nm and 108 nm V1
   pitches differ was not traced.
 - Hold cells classed by cause (`make hold-classes`): 8,859 in release 1.2, 3,902 at the tree of run 22's
   candidate (macros 1,723, delay line 752, register inputs 808, scan 584, through logic 35; run 22, section 6).
-- Hold at FF signs off at +2.0 ps, the ECO's own aim; on run 22's candidate the extraction read -3.3 ps before
+- Hold at FF signs off at +2.2 ps in run 24, near the ECO's own aim of +2.0 ps; the extraction read -3.4 ps before
   the swaps (release 1.2: -3.6 ps), and a higher aim was not tried.
 - The ECO's second round (buffers and sizes, with a detailed route) made hold worse on its own estimate and its
-  route stopped on `DRT-1231` when tried on run 18's layout; runs 19 to 22 did not need it, and it is not fixed.
+  route stopped on `DRT-1231` when tried on run 18's layout; runs 19 to 24 did not need it, and it is not fixed.
 - Both SRAM macros have typical views only, so the paths through them, the IR drop and the power are estimates.
 - The `shift` timing models carry the setup and hold of `test_scan_en`, which every sign-off mode holds, so
   sign-off has not judged them. The hold models' transition tables are those of the latest path. The resolved
