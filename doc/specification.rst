@@ -478,16 +478,15 @@ strap of its rail that runs under the pad. The feed points are written from the 
 The macros draw 40 mW (2 mW for each ``fakeram_256x64`` and 4 mW for each ``fakeram7_64x256``). The buffer block
 carries 16 mW on about 9,760 um2, about 1.64 W/mm2 against 0.68 W/mm2 for all the macros over the core of
 section 7.1. The static drop limit is 2% on each rail. The figures of the gated netlist are given below, from
-sign-off's ``ir`` and ``power`` checks on the final layout of run 20, the build of release 1.2 (run 14 for the
-hotspot positions). They rest
-on the assumed macro power and are estimates.
+sign-off's ``ir`` and ``power`` checks on the final layouts of run 24 (the signed-off layout of the repaired RTL)
+and of earlier runs. They rest on the assumed macro power and are estimates.
 
 ===========================  ==========================================================================================
 Figure                       Value
 ===========================  ==========================================================================================
-Static drop, ``VDD``         1.70% (run 20); 1.59% in runs 17 and 19; 1.43% in run 14, worst over the west session column
-Static drop, ``VSS``         1.69% (run 20); 1.40% in runs 17 and 19; 1.38% in run 14, worst in the north-west corner
-Power                        200.8 mW (runs 19 and 20); 202.7 mW in run 17
+Static drop, ``VDD``         1.18% (run 24, at ``u_session_ram_0`` in the north-west); 1.70% (run 20); 1.59% in runs 17 and 19
+Static drop, ``VSS``         0.87% (run 24, at a clock buffer in the south-west); 1.69% (run 20); 1.40% in runs 17 and 19
+Power                        200.0 mW (run 24); 200.8 mW (runs 19 and 20); 202.7 mW in run 17
 ===========================  ==========================================================================================
 
 7.6 Clock tree
@@ -593,10 +592,16 @@ Spread outside the capture group, SS       50.6 ps (capture group 16.7 ps)  Extr
 Register spread, FF                        41.5 ps (rest 36.6 ps)           Extracted           run 22 (A)
 Worst slew at a pin of the tree, SS        64.2 ps, 20 pins over 60 ps      Extracted           run 22 (A)
 Hold cells added at the tree               3,902                            Placement estimate  run 22 (A)
+Mean register arrival, SS                  391.9 ps                         Extracted           run 24
+Register latency, SS                       358.1 to 422.7 ps (64.6 ps)      Extracted           run 24
+Spread outside the capture group, SS       60.6 ps (capture group 18.7 ps)  Extracted           run 24
+Register latency, FF                       226.5 to 265.9 ps (39.4 ps)      Extracted           run 24
+Spread at the port registers, SS           51.9 ps                          Extracted           run 24
+Worst slew at a pin of the tree, SS        55.7 ps, no pin over 60 ps       Extracted           run 24
 =========================================  ===============================  ==================  ======
 
 Run 22 (A) is a candidate build of commit 95ec61d, not a release: its own clock tree check failed on the clock
-slew above.
+slew above. Run 24 is the signed-off layout of the repaired RTL and tree (commit 558dc18), not a release.
 
 8 Budgets
 =========
