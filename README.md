@@ -39,7 +39,8 @@ signoff/chilaw_mtu.toml -j 10 --record`) that ended in SIGNOFF PASS with 27 chec
 pin of 55.7 ps against 60 ps. The views for chip integration (doc/integration.rst) were built from run 24's final
 layout. No second build of 558dc18, no `make compare-builds` and no release run were made on run 24. The head
 commit differs from 558dc18 in the testbench (the `clamp` run looks up every clamp RAM), documents and run records,
-none of which any stage reads. To rebuild release 1.2, check out 38d7270.
+none of which any stage reads. The five repairs reached the layout through new runs, not by an ECO patch or a
+metal change of an earlier layout, so no such script exists. To rebuild release 1.2, check out 38d7270.
 
 ## Targets and results
 
